@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and again while the specification was written. Each
+row is a fault shown with a concrete case. The last column names the test or run
+that covers it and, once run, its result.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - One band holds a patch with ``v = -90`` and another with ``v = +70``.
+       A window of seven lines costs 1 write, 2 moment reads and 7 window
+       reads, 10 accesses per 8-cycle word period, so the band runs slow and
+       the output delay depends on pixel data.
+     - blocker
+     - Per-patch row fetch: only the new lower row is read per patch and line,
+       the upper row comes from a one-line row delay, and the next band's
+       upper rows are prefetched in a spare slot.
+     - Bench run ``spread`` (shifts alternating between -96 and +96): exact
+       results and 64 cycles between result lines.
+   * - DR2
+     - Gradients halved by an arithmetic shift average -1/4 on odd
+       differences, so flat noisy patches under a brightness offset solve to
+       shifts of 1.5 to 2.7 pixels.
+     - major
+     - Halve toward zero.
+     - Bench run ``brightness``; the vector generator asserts every solved
+       shift of that case is under half a pixel.
+   * - DR3
+     - With no end-of-frame marker the last band of a frame is never solved
+       and its lines never come out.
+     - major
+     - ``tuser[1]`` marks the last beat of a frame; the engine runs void
+       periods after it until the frame is out; line numbers run on.
+     - Bench runs ``idle`` (one frame, then idle inputs) and ``workload``
+       (three back-to-back frames).
+   * - DR4
+     - Coarse offsets of -8 lines read the previous frame's lines or overrun
+       the store; an unshifted newest line breaks ``gy`` at ``dx = +8``.
+     - major
+     - ``dy`` limited to -4 to +4; alignment on the write side with edge
+       clamping; lines outside the frame are clamped, not stored.
+     - Bench run ``offsets`` (offsets at both limits and signs across frame
+       boundaries).
+   * - DR5
+     - RVT-first synthesis with the stock adder map leaves 8x8 multipliers
+       160 ps short; repairing it with SLVT breaks the 25% cap.
+     - major
+     - LVT first without the stock adder map, RVT allowed, RVT brought to 35%
+       by a recovery stage after closure.
+     - Threshold-voltage mix after every stage; placed timing at SS.
+   * - DR6
+     - The size table left out window storage and about 5,200 hold buffers at
+       the SRAM inputs.
+     - major
+     - Size restated as placed cells; ``LANES`` chosen among 3 and 4.
+     - Cell count per unit at the first synthesis and placed cells.
+   * - DR7
+     - The later lane group of each test read reaches the output register one
+       cycle later than the table showed.
+     - minor
+     - Text corrected; the RTL asserts the later group's depth.
+     - Assertions in the arbitration and the result buffer, checked in every
+       bench run.
+   * - DR8
+     - At ``LANES = 6`` each line's last beat carries two empty lanes that the
+       port cannot mark.
+     - minor
+     - The output is always four pixels a beat; an output gearbox packs other
+       lane counts.
+     - Make target ``sim-lanes3``.
+
+Review of the specification
+---------------------------
+
+These faults were found while the plan was made exact, and again in a second
+review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR9
+     - A moment unit that reads reference lines ``y-1``, ``y`` and ``y+1`` for
+       every line needs 24 reads a line. With 8 writes, up to 32 row-fetch
+       reads and 2 prefetch reads, the reference store needs 66 slots in a
+       64-cycle line period at ``LANES = 4``.
+     - blocker
+     - The moment units work on pairs of lines and read four lines per pair,
+       16 reads a line, so the worst case is 8 of 8 slots with a prefetch due
+       and 7 of 8 without.
+     - Bench runs ``spread`` and ``workload``: 64 cycles between result lines.
+   * - DR10
+     - The resampler picks two patches' rows out of sixteen with a per-word
+       address, a 544-bit 8-to-1 multiplexer per reference in the window-mux
+       risk path.
+     - major
+     - The row store is a delay line of eight word-period stages, so the pair
+       in use is always in the same register.
+     - Placed timing at SS.
+   * - DR11
+     - A reference taken before its frame's configuration beat is aligned with
+       the old offsets (a leading reference skips lines of the next frame
+       under the old ``dy``).
+     - major
+     - A reference's first beat of a frame waits until the test stream has
+       taken its first beat of the same frame; the shadow configuration is
+       applied then.
+     - Bench runs ``config`` and ``offsets`` (offsets change at every frame).
+   * - DR12
+     - Frames of a length that is not a multiple of 16 lines mix two frames in
+       one band, and a short band lets a new band overwrite sums before they
+       are solved.
+     - major
+     - Bands restart at every frame start, and the specification requires
+       ``H`` to be a multiple of 16 and at least 32.
+     - Bench run ``config`` (frames of 32, 48 and 32 lines).
+   * - DR13
+     - The rule that picks ``LANES`` by cell count selects 3, which gives the
+       chip 54 instead of 72 Gpixel/s, and no sign-off bar catches it.
+     - major
+     - ``LANES = 4`` is fixed for the hardened block; 3 is a simulated setting
+       only.
+     - Workload figure ``px_per_cycle`` of 4.
+   * - DR14
+     - When ``m_res_tready`` falls, about ten beats are in flight, a same-cycle
+       stop across 400 um is not possible, and the moments would run past the
+       27-line limit while the output stands.
+     - major
+     - An eight-beat result buffer at the south edge and a registered stop
+       signal that gates the clock of the whole engine.
+     - Bench run ``backpressure``.
+   * - DR15
+     - ``m_res_tvalid`` held low by ``rst_n`` through logic would make a path
+       from the north pin to the south pin of 356 + 400 ps plus 400 um of wire.
+     - minor
+     - ``m_res_tvalid`` is a register reset by ``rst_n`` directly and falls at
+       the first edge of the reset; ``s_*_tready`` is gated by ``rst_n`` at the
+       north edge.
+     - Bench run ``reset``.
+   * - DR16
+     - At ``LANES = 3`` a 32-pixel word takes 10.67 cycles, which no fixed slot
+       program can follow.
+     - minor
+     - Word periods of ``max(8, ceil(32 / LANES))`` cycles, so ``LANES = 3``
+       runs at 32/33 of a pixel per lane per cycle.
+     - Make target ``sim-lanes3`` (figure recorded, below 0.99 by design).

@@ -1,0 +1,219 @@
+Die compare engine: interface
+=============================
+
+The engine has one clock, three pixel input streams on the north edge, one result
+stream on the south edge, a synchronous reset and the scan ports. Every stream
+follows the AXI4-Stream handshake: a beat moves on a rising edge of ``core_clk``
+at which both ``tvalid`` and ``tready`` are high. The engine never makes
+``tready`` depend on ``tvalid`` within a cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - north
+     - The only clock, 1.125 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - Synchronous reset, active low
+   * - ``s_test_tdata``
+     - in
+     - 64
+     - north
+     - Test-die pixels, eight per beat, or a configuration word
+   * - ``s_test_tvalid``, ``s_test_tready``
+     - in, out
+     - 1, 1
+     - north
+     - Handshake
+   * - ``s_test_tlast``
+     - in
+     - 1
+     - north
+     - Last beat of a line (not read by the engine)
+   * - ``s_test_tuser``
+     - in
+     - 3
+     - north
+     - [0] first beat of a frame, [1] last beat of a frame, [2] configuration beat
+   * - ``s_refa_*``, ``s_refb_*``
+     - as test
+     - as test
+     - north
+     - Reference dies A and B. ``tuser[2]`` must be 0 on these streams
+   * - ``m_res_tdata``
+     - out
+     - 40
+     - south
+     - Four results per beat
+   * - ``m_res_tvalid``, ``m_res_tready``
+     - out, in
+     - 1, 1
+     - south
+     - Handshake
+   * - ``m_res_tlast``
+     - out
+     - 1
+     - south
+     - Last beat of a line
+   * - ``m_res_tuser``
+     - out
+     - 2
+     - south
+     - [0] first beat of a frame, [1] last beat of a frame
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - north
+     - Sixteen scan chains. The RTL ties ``scan_out`` low; the chains are
+       stitched after placement
+
+Pixel streams
+-------------
+
+A frame is ``H`` lines of 256 pixels. ``H`` must be a multiple of 16 and at
+least 32. A line is 32 beats, and beat ``b`` of a line carries columns ``8b`` to
+``8b+7``, column ``8b+i`` in ``tdata[8i+7:8i]``. Pixels are 8-bit unsigned.
+``tuser[0]`` is set on beat 0 of line 0 and ``tuser[1]`` on beat 31 of line
+``H-1``. ``tlast`` is expected on beat 31 of every line; the engine counts
+beats and does not read it.
+
+The three streams carry the same strip from the three dies, frame for frame.
+They need not be in step: each stream is taken as fast as its line store has
+room, and a reference stream waits at the first beat of a frame until the test
+stream has started that frame (see `Configuration`_).
+
+Result stream
+-------------
+
+The engine sends every frame back in input order, line by line, 64 beats a
+line. Beat ``b`` of line ``y`` carries columns ``4b`` to ``4b+3``, column
+``4b+i`` in ``tdata[10i+9:10i]`` as ``{flag, diff[8:0]}``. ``diff`` is the
+two's complement difference of the specification and ``flag`` is its defect
+flag. ``tlast`` is set on beat 63 of every line, ``tuser[0]`` on beat 0 of line
+0 and ``tuser[1]`` on beat 63 of line ``H-1``.
+
+With every input always valid and the output always ready, a line leaves in 64
+consecutive cycles and line ``y`` of a frame starts a fixed time after the same
+line of the test stream was taken. ``m_res_tready`` may fall at any time. The
+engine then stops as a whole within two cycles and holds up to eight beats in
+its result buffer, so no beat is lost and ``m_res_tdata`` stays stable while
+``m_res_tvalid`` is high and ``m_res_tready`` is low.
+
+Configuration
+-------------
+
+A configuration beat has ``s_test_tuser[2]`` set. It carries no pixels, is
+taken at any point of the test stream, and is written into a shadow register.
+The shadow is copied into the frame's own configuration when the test stream's
+first beat of the next frame is taken. Every later stage uses the configuration
+of the frame that its data belongs to. Of two configuration beats before one
+frame start, the later one wins.
+
+.. list-table:: Configuration beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range
+     - After reset
+   * - ``[4:0]``
+     - ``dx_a``, column offset of reference A, two's complement
+     - -8 to +8
+     - 0
+   * - ``[11:8]``
+     - ``dy_a``, line offset of reference A, two's complement
+     - -4 to +4
+     - 0
+   * - ``[20:16]``
+     - ``dx_b``
+     - -8 to +8
+     - 0
+   * - ``[27:24]``
+     - ``dy_b``
+     - -4 to +4
+     - 0
+   * - ``[39:32]``
+     - ``bright``, unsigned
+     - 0 to 255
+     - 255
+   * - ``[47:40]``
+     - ``dark``, unsigned
+     - 0 to 255
+     - 255
+
+Offsets outside their range are saturated to it. All other bits are ignored.
+A reference pixel at test-die position ``(x, y)`` is taken from reference
+position ``(x + dx, y + dy)``, clamped into that reference frame.
+
+A reference stream's first beat of a frame is not taken before the test
+stream's first beat of the same frame, so the reference is always aligned with
+the configuration that belongs to its frame. The test stream never waits for a
+reference.
+
+Reset
+-----
+
+``rst_n`` is sampled on the rising edge of ``core_clk``. The engine has one
+reset, and every part of it is reset together.
+
+* While ``rst_n`` is low, and in the first cycle after it rises, every
+  ``s_*_tready`` is low. ``s_*_tready`` is gated by ``rst_n`` itself, so no beat
+  is taken in the cycle in which ``rst_n`` first falls.
+* ``m_res_tvalid`` is low from the first edge at which ``rst_n`` is sampled low.
+* Reset clears the configuration to the values in the table above, empties the
+  line stores and the result buffer, and drops every frame in progress. A
+  stream that was cut by reset must start again with a frame start; beats before
+  it are taken and dropped.
+* Datapath registers and memory contents are not reset. No result comes out
+  before the first frame after reset has been taken.
+
+Resources shared by requests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Line store port
+     - Ingest write, moment reads, row fetch, band prefetch, test pixel reads
+     - Fixed slot program per word period (see the specification). A slot has
+       one owner, so no two requests meet. In a period without processing every
+       slot is a write slot
+   * - Line store slot of line ``c``
+     - Ingest write of line ``c + 32`` and a read of line ``c``
+     - The write is held until line ``c`` is no longer needed, so a read
+       always returns line ``c``
+   * - Sum store word
+     - Read-modify-write of both moment units, solver read
+     - Fixed slots. The solvers read the bank that the moment units do not write
+   * - Shift table entry
+     - Solver write, row fetch and prefetch read
+     - Banks alternate by band; a bank is written only after its last read
+   * - Configuration shadow
+     - Configuration beat and frame start
+     - A beat taken before the frame start is part of that frame's
+       configuration; one taken after it waits for the next frame
+   * - Result buffer
+     - Arbitration push and port pop in one cycle
+     - Both happen; a push into an empty buffer reaches ``m_res_tdata`` one
+       cycle later

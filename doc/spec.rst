@@ -1,0 +1,400 @@
+Die compare engine: specification
+=================================
+
+The die compare engine (module ``dce``) takes one 256-pixel strip of the sensor
+swath from the test die and from two reference dies, registers each reference to
+the test die patch by patch with a sub-pixel shift, and reports for every test
+pixel its difference from the median of the three dies, with a defect flag. The
+inspector carries sixteen engines side by side, so the block is long and narrow
+and talks only to the sensor front-end in the north and the defect merger in the
+south. It runs on one clock, ``core_clk``, at 1.125 GHz (889 ps) in ASAP7, with
+four SRAM macros. Ports, stream formats and the configuration beat are in
+:doc:`interface`.
+
+Function
+--------
+
+Frames and coordinates
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is ``H`` lines of ``W = 256`` pixels, with ``H`` a multiple of 16 and at
+least 32. A patch is 16 x 16 pixels and a band is 16 lines, so a band holds 16
+patches and a frame ``H / 16`` bands. Patch ``p`` of a band covers columns
+``16p`` to ``16p+15``. Every computation below is done frame by frame, and a
+coordinate outside the frame is clamped to its nearest edge:
+``clampx(x) = min(max(x, 0), 255)`` and ``clampy(y) = min(max(y, 0), H-1)``.
+
+Coarse alignment
+~~~~~~~~~~~~~~~~
+
+With the frame's offsets ``(dx, dy)`` of a reference ``R``, the aligned
+reference is
+
+``R'[y][x] = R[clampy(y + dy)][clampx(x + dx)]`` for ``0 <= x < 256`` and
+``0 <= y < H``.
+
+From here on the references are ``A'`` and ``B'``, and reads outside the frame
+clamp into them, so ``A'[clampy(y)][clampx(x)]`` is meant wherever a coordinate
+may fall outside. Note that the clamp applies twice at a frame edge: a leading
+reference (``dy > 0``) never uses its first ``dy`` lines.
+
+Moments
+~~~~~~~
+
+For each aligned reference ``r`` (either ``A'`` or ``B'``), test frame ``t`` and
+pixel ``(x, y)``:
+
+* ``gx = (r[y][x+1] - r[y][x-1]) / 2``, truncated toward zero, -127 to 127
+* ``gy = (r[y+1][x] - r[y-1][x]) / 2``, truncated toward zero
+* ``d = t[y][x] - r[y][x]``, 9-bit signed
+
+Halving toward zero keeps a gradient unbiased. With an arithmetic shift the
+average error on odd differences is -1/4, which on a flat, noisy patch under a
+brightness offset turns into a shift of one to three pixels. Each patch of each
+band gets five sums over its 256 pixels:
+
+``Sxx = sum(gx*gx)``, ``Sxy = sum(gx*gy)``, ``Syy = sum(gy*gy)``,
+``Sxd = sum(gx*d)``, ``Syd = sum(gy*d)``.
+
+The largest magnitude is ``256 * 127 * 255 = 8,290,560``, so every sum is exact
+as a 24-bit two's complement number.
+
+Shift solver
+~~~~~~~~~~~~
+
+Per patch, with 48-bit products:
+
+* ``det = Sxx*Syy - Sxy*Sxy`` (never negative)
+* ``nu = Syy*Sxd - Sxy*Syd``
+* ``nv = Sxx*Syd - Sxy*Sxd``
+
+When ``det`` is 0 the shift is ``u = v = 0``. Otherwise
+``u = clamp(trunc(32*nu / det), -96, 96)``, with ``trunc`` toward zero, and
+``v`` alike from ``nv``. ``u`` and ``v`` are 8-bit two's complement numbers in
+units of 1/32 pixel, so the shift is limited to three pixels. Note that
+``|nu|`` can exceed ``det`` by far on a near-singular patch; the clamp, not the
+quotient's width, bounds the result.
+
+Resampling
+~~~~~~~~~~
+
+Each test pixel ``(x, y)`` of band ``b`` and patch ``p`` gets a resampled pixel
+from each reference with that patch's shift ``(u, v)``:
+
+* ``ix = u >> 5`` and ``iy = v >> 5`` (arithmetic shift, so floor),
+  ``fx = u & 31`` and ``fy = v & 31``
+* ``p00 = r[y+iy][x+ix]``, ``p01 = r[y+iy][x+ix+1]``,
+  ``p10 = r[y+iy+1][x+ix]``, ``p11 = r[y+iy+1][x+ix+1]``, each coordinate
+  clamped on its own
+* ``h0 = 32*p00 + fx*(p01 - p00)``, ``h1 = 32*p10 + fx*(p11 - p10)``
+* ``v = 32*h0 + fy*(h1 - h0)``
+* result ``= (v + 512) >> 10``, which is 0 to 255
+
+Arbitration
+~~~~~~~~~~~
+
+``m`` is the median of the test pixel ``t`` and the two resampled pixels, and
+``diff = t - m`` (9-bit signed, -255 to 255). The pixel's flag is set when
+``diff > bright`` or ``-diff > dark``, with the frame's thresholds. The result
+is ``{flag, diff}``, 10 bits.
+
+Example
+~~~~~~~
+
+A flat test patch at 120, reference A' at 118 and reference B' at 200 with a
+defect: the gradients are zero, so ``det = 0`` and both shifts are zero. The
+median of 120, 118 and 200 is 120, so ``diff = 0`` and there is no flag. A
+defect pixel of 180 on the test die gives a median of 180 and ``diff = 0`` too,
+because the defect is outvoted only where both references agree: with B' at 119
+the median is 119 and ``diff = 61``, flagged when ``bright`` is below 61.
+
+Throughput and latency
+----------------------
+
+``LANES`` pixels of each die are processed per cycle. The hardened block uses
+``LANES = 4``, which gives one result pixel per lane per cycle, 4.5 Gpixel/s
+per engine and 72 Gpixel/s for the sixteen engines of the chip. The RTL accepts
+3 to 6 for simulation. The schedule below is built from word periods of
+``WP = max(8, ceil(32 / LANES))`` cycles, one 32-pixel store word per die each,
+so a line takes ``8 * WP`` cycles: 64 at 4, 5 and 6 lanes and 88 at 3 lanes.
+At 3 lanes the rate is therefore 32/33 of a pixel per lane per cycle, and at 5
+and 6 lanes it stays at four pixels a cycle. Only ``LANES = 4`` meets the
+throughput target, and it is the setting that is built.
+
+Two latencies are fixed, and neither depends on pixel data:
+
+* A result line leaves ``LAG = 25`` line periods after the period that ran the
+  moments of the same line, plus a fixed number of cycles. With inputs at full
+  rate that is a fixed delay from input to output, which the merger relies on
+  to align the sixteen strips.
+* From the cycle in which the test store is read for a pixel to the cycle in
+  which its result is in the ``m_res_tdata`` register, at most 12 cycles for
+  every lane group when the result buffer is empty. An assertion in the RTL
+  checks it.
+
+Micro-architecture
+------------------
+
+Overview
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Job
+   * - Ingest
+     - ``dce_ingest``
+     - 3
+     - Takes a stream, assembles 32-pixel words, shifts reference lines by
+       ``dx``, skips lines outside the frame, writes its line store
+   * - Line store
+     - ``dce_line_store``
+     - 3
+     - ``fakeram7_256x256`` behind its slot program
+   * - Control
+     - ``dce_control``
+     - 1
+     - Reset, frame descriptors and configuration, period scheduler, store
+       room and availability, the stop signal
+   * - Moments
+     - ``dce_moments``
+     - 2
+     - Gradients, products and patch sums of one reference
+   * - Sum store
+     - ``dce_sum_store``
+     - 1
+     - ``fakeram7_64x256``, read-modify-write of both references' sums
+   * - Solver
+     - ``dce_solver``
+     - 2
+     - Solves each patch, holds the double-banked shift table
+   * - Row fetch
+     - ``dce_row_fetch``
+     - 2
+     - Fetches and aligns reference rows, one-line row delay, band prefetch
+   * - Resampler
+     - ``dce_resampler``
+     - 2 x ``LANES``
+     - Bilinear interpolation of one lane
+   * - Arbitration
+     - ``dce_arbitration``
+     - 1
+     - Test pixel path, median, difference, flags, result beats
+   * - Result buffer
+     - ``dce_result_fifo``
+     - 1
+     - Eight-beat buffer at the south edge, drives the result port and the
+       stop signal
+   * - Clock gate
+     - ``dce_clock_gate``
+     - many
+     - Wrapper around the kit's ``ICGx1_ASAP7_75t_R``
+
+Line stores and coordinates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lines carry an absolute coordinate that runs on across frames (16 bits,
+compared modulo 2^16). A frame starts at coordinate ``base`` and its line ``i``
+has coordinate ``base + i``. Line ``c`` of a store sits at addresses
+``(c mod 32) * 8 + k`` for its words ``k = 0..7``, with column ``32k + j`` in
+bits ``[8j+7:8j]``.
+
+The test store holds test line ``i`` at coordinate ``base + i``. A reference
+store holds aligned lines: reference line ``i`` goes to coordinate
+``base + i - dy``, shifted by ``dx`` as it is written. Lines that fall before
+the frame (``i < dy``) are taken and dropped. Lines that fall after it (the last
+``-dy`` lines of a lagging reference) are written but never read. So a
+reference store holds frame lines ``lo`` to ``hi`` of the aligned reference,
+with ``lo = max(0, -dy)`` and ``hi = H - 1 - max(0, dy)``, and every read of
+frame line ``i`` goes to ``clamp(i, lo, hi)``. That gives exactly the
+``clampy`` of the aligned reference above.
+
+Periods and word periods
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The processing side runs in line periods of eight word periods, each of ``WP``
+cycles. A free-running counter gives the slot ``s`` (0 to ``WP-1``) and the
+word period ``w`` (0 to 7). At the start of every line period the control
+decides whether the period runs (``go``) or waits. A period that runs has a
+period line ``n``, and ``n`` advances by one per running period. In period
+``n``:
+
+* the moment units work on line ``n`` (pairs of lines, below),
+* the row fetchers, resamplers and arbitration produce output line
+  ``y = n - 25``,
+* the solvers and prefetch work on the band timing below.
+
+Each of these lines is either a line of a frame or void. A period runs when the
+moment line's data is in the stores (line ``n + 2`` clamped, or the frame has
+ended), or when the moment line is void and an older line still has to come out.
+A period waits, with ``n`` held, when neither is true. So at the end of a
+stream the engine runs void periods until its last line is out and then waits.
+A new frame starts at ``base = max(end of the previous frame, next n)``.
+
+Store slot program
+~~~~~~~~~~~~~~~~~~
+
+Every store has one port. Within a word period the slots are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot ``s``
+     - Reference store
+     - Test store
+   * - 0, 2, 4, ...
+     - 0 to 3: row fetch; 4, 5: moments; 6: prefetch, else write
+     - test pixel reads (arbitration)
+   * - 1
+     - (see left)
+     - moment read
+   * - 3, 5, 7, ...
+     - 7 and above: ingest write
+     - ingest write
+
+In a period that waits, every slot of every store is a write slot. Read data
+appears on the macro's ``rd_out`` in the cycle after the read slot and is valid
+for that cycle only, so every reader registers it then. The worst case uses 8
+of 8 reference slots at ``LANES = 4`` when a prefetch is due, 7 of 8 otherwise;
+the ingest gets the spare prefetch slots, so it can run ahead.
+
+Store room
+~~~~~~~~~~
+
+In period ``n`` the oldest line that a reference store must keep is
+``y - 2 = n - 27`` (row fetch with ``iy = -3``) and the test store's is
+``y = n - 25``. An ingest may write coordinate ``c`` only when
+``c <= n + 4`` (reference) or ``c <= n + 6`` (test), which keeps 32 lines. The
+moment units need ``n + 2``, so a reference ingest can run up to two lines
+ahead, which covers the dropped lines of a leading reference at a frame start.
+Because at most 31 lines lie between the oldest line kept and the newest line
+written, and ``H >= 32``, at most two frames are in flight, and the control
+keeps two frame descriptors.
+
+Moments
+~~~~~~~
+
+The moment units work on pairs of lines ``(m, m+1)``, ``m`` even within the
+frame, over two periods. Word ``k`` of the pair needs words ``k`` of reference
+lines ``m-1`` to ``m+2`` (four reads at slots 4 and 5 of two word periods) and
+of test lines ``m`` and ``m+1`` (two reads at slot 1). Reads for word ``k``
+happen in word periods ``2k`` and ``2k+1`` of the pair, and word ``k`` is
+processed in word periods ``2k+2`` (line ``m``) and ``2k+3`` (line ``m+1``),
+``LANES`` columns a cycle. So the pair reads each reference line twice in two
+periods instead of three times in one, which is what brings the reference port
+within eight slots. The last word of a pair is processed in the first two word
+periods of the following period, whatever that period does.
+
+Each lane forms ``gx``, ``gy`` and ``d`` and five products; the unit adds each
+line's 16-pixel patch rows into two per-patch pair sums, and after word ``k`` of
+both lines the sums of patches ``2k`` and ``2k+1`` go to the sum store. Both
+moment units run in step, so one 240-bit word at address ``bank * 16 + p``
+holds both references' five sums (reference A in bits ``[119:0]``, B in
+``[239:120]``, each as ``{Syd, Sxd, Syy, Sxy, Sxx}`` from the top). The first
+pair of a band writes its sums without reading. The bank toggles at every band.
+
+Band timing
+~~~~~~~~~~~
+
+For a band whose first line is ``Y``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period ``n``
+     - Event
+   * - ``Y`` to ``Y + 15``
+     - moments of the band
+   * - early in ``Y + 16``
+     - last sums written; the solvers start
+   * - by the start of ``Y + 21``
+     - shifts of the band in the shift table (16 patches, under 18 cycles each
+       with ``WP = 8``)
+   * - ``Y + 21`` to ``Y + 24``
+     - prefetch of the band's upper rows (32 words a reference, one per word
+       period)
+   * - ``Y + 25`` to ``Y + 40``
+     - output lines ``Y`` to ``Y + 15``
+
+Line ``Y + 25`` is the first that may reuse the sum bank of band ``Y``, and the
+solvers write a shift bank only while the resampler uses the other one.
+
+Solver
+~~~~~~
+
+One 24 x 24 signed multiplier per reference, pipelined, forms the six products,
+and two 7-step restoring dividers form the quotients ``min(96, 32|n| / det)``.
+The shift table holds two banks of 16 entries ``{v, u}``, and a read port gives
+the fetchers an entry by bank and patch.
+
+Row fetch and row store
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For output line ``y`` and patch ``p`` the resampler needs the upper row
+``y + iy`` and the lower row ``y + iy + 1`` of the reference, 17 pixels from
+column ``16p + ix``, clamped. The lower row of one line is the upper row of the
+next, because a patch keeps its shift for its band. So each word period fetches
+one lower row for each patch of one patch pair: in word period ``w`` the fetcher
+reads pair ``P = w + 1`` of line ``y`` (pair 0 of line ``y + 1`` when
+``w = 7``). An even patch ``2P`` always reads words ``P - 1`` and ``P`` (slots 0
+and 1) and an odd patch words ``P`` and ``P + 1`` (slots 2 and 3), words outside
+the line clamped to 0 and 7. The 17 pixels are then picked from the two words
+by ``ix`` and clamped at the strip edges.
+
+The rows pass through a delay of eight word periods, one stage of two patch
+rows (272 bits) and their fractions each, so each pair's row arrives again as
+the upper row exactly one line later. At the first line of a band the upper rows
+come instead from the prefetch set, eight stages of the same form, which the
+prefetch fills in pair order during the four periods before that line. No stage
+is addressed, so there is no wide read multiplexer.
+
+Arbitration and result buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In word period ``w`` of a period with a real output line, group ``j`` (columns
+``32w + j*LANES`` to ``+LANES-1``) is picked from the rows at slot ``j`` and
+passes through the resampler. The arbitration reads test word ``w`` at even
+slots, each read serving two groups, delays the test pixel to meet the
+resampled pixels, takes the median, the difference and the flags, and packs the
+results into four-pixel beats. The beats go to the result buffer at the south
+edge.
+
+The result buffer holds eight beats. When fewer than four places are free it
+clears the stop signal ``run``; ``run`` is registered once at the buffer and
+once in the control, and it enables every clock gate of the engine. The whole
+engine, line stores and ingest included, then stands still, and ``s_*_tready``
+is low. The buffer and the reset register run on the free clock.
+
+Reset and clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is registered once in the control and fanned out as the reset of all
+control state. Datapath registers have no reset. Every register outside the
+result buffer runs on a clock gated by ``run``; the gate is held open during
+reset. Register banks that are idle most of the time (the row delay and
+prefetch stages, the solver, the moment sums between patches) have gates of
+their own. Every gate's test enable is ``scan_en``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Held
+   * - ``func``
+     - 0.889 ns
+     - ``scan_en = 0``
+   * - ``shift``
+     - 10 ns
+     - ``scan_en = 1``
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup
+uncertainty, hold at SS and FF with 8 ps. Inputs have 356 ps and outputs
+400 ps of outside delay in ``func`` mode, counted from the mean clock arrival at
+the registers, and 40% and 45% of the period in ``shift`` mode.
