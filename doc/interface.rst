@@ -160,6 +160,8 @@ frame start, the later one wins.
      - 255
 
 Offsets outside their range are saturated to it. All other bits are ignored.
+A configuration beat must have ``tuser[1:0] = 0``; it may fall between two beats
+of a line, and it is not counted as one of the line's 32 beats.
 A reference pixel at test-die position ``(x, y)`` is taken from reference
 position ``(x + dx, y + dy)``, clamped into that reference frame.
 

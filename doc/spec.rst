@@ -73,7 +73,8 @@ When ``det`` is 0 the shift is ``u = v = 0``. Otherwise
 ``v`` alike from ``nv``. ``u`` and ``v`` are 8-bit two's complement numbers in
 units of 1/32 pixel, so the shift is limited to three pixels. Note that
 ``|nu|`` can exceed ``det`` by far on a near-singular patch; the clamp, not the
-quotient's width, bounds the result.
+quotient's width, bounds the result. In hardware the clamp is decided first
+(``32*|nu| >= 97*det``), and only a quotient below 97 is divided out.
 
 Resampling
 ~~~~~~~~~~
