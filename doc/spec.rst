@@ -266,14 +266,20 @@ Store room
 ~~~~~~~~~~
 
 In period ``n`` the oldest line that a reference store must keep is
-``y - 2 = n - 27`` (row fetch with ``iy = -3``) and the test store's is
-``y = n - 25``. An ingest may write coordinate ``c`` only when
-``c <= n + 4`` (reference) or ``c <= n + 6`` (test), which keeps 32 lines. The
-moment units need ``n + 2``, so a reference ingest can run up to two lines
-ahead, which covers the dropped lines of a leading reference at a frame start.
-Because at most 31 lines lie between the oldest line kept and the newest line
-written, and ``H >= 32``, at most two frames are in flight, and the control
-keeps two frame descriptors.
+``L = y - 2 = n - 27`` (row fetch with ``iy = -3``), or the reference's last
+stored line ``hi`` of the output line's frame when that is older. The second
+case happens at the bottom of a frame with a leading reference: with
+``dy = +4`` the last four output lines read line ``H - 5`` of the frame, which
+is ``n - 29`` for the last one. The test store's oldest line is ``y``. An
+ingest may write coordinate ``c`` only when ``c <= L + 31`` (reference) or
+``c <= y + 31`` (test), which keeps 32 lines. The moment units need ``n + 2``,
+so a reference ingest normally runs up to two lines ahead, which covers the
+dropped lines of a leading reference at a frame start. At the bottom of a frame
+with ``dy = +4`` the margin falls to zero for one period: in period ``n - 1``
+the room reaches exactly ``n + 2``, so the line the next period needs can still
+be written in time. Because at most 31 lines lie between the oldest line kept
+and the newest line written, and ``H >= 32``, at most two frames are in flight,
+and the control keeps two frame descriptors.
 
 Moments
 ~~~~~~~
@@ -340,13 +346,14 @@ column ``16p + ix``, clamped. The lower row of one line is the upper row of the
 next, because a patch keeps its shift for its band. So each word period fetches
 one lower row for each patch of one patch pair: in word period ``w`` the fetcher
 reads pair ``P = w + 1`` of line ``y`` (pair 0 of line ``y + 1`` when
-``w = 7``). An even patch ``2P`` always reads words ``P - 1`` and ``P`` (slots 0
-and 1) and an odd patch words ``P`` and ``P + 1`` (slots 2 and 3), words outside
-the line clamped to 0 and 7. The 17 pixels are then picked from the two words
-by ``ix`` and clamped at the strip edges.
+``w = 7``). An even patch ``2P`` reads words ``P - 1`` and ``P`` (slots 0 and
+1) and an odd patch words ``P`` and ``P + 1`` (slots 2 and 3). Patch 0 never
+reads word -1 and patch 15 never reads word 8, since those columns clamp to the
+strip edge, so a line costs 30 reads and a band's prefetch 30. The 17 pixels
+are then picked from the two words by ``ix`` and clamped at the strip edges.
 
 The rows pass through a delay of eight word periods, one stage of two patch
-rows (272 bits) and their fractions each, so each pair's row arrives again as
+rows (272 bits) each, so each pair's row arrives again as
 the upper row exactly one line later. At the first line of a band the upper rows
 come instead from the prefetch set, eight stages of the same form, which the
 prefetch fills in pair order during the four periods before that line. No stage
@@ -357,8 +364,9 @@ Arbitration and result buffer
 
 In word period ``w`` of a period with a real output line, group ``j`` (columns
 ``32w + j*LANES`` to ``+LANES-1``) is picked from the rows at slot ``j`` and
-passes through the resampler. The arbitration reads test word ``w`` at even
-slots, each read serving two groups, delays the test pixel to meet the
+passes through the resampler. The arbitration reads test word ``w`` at slots 2,
+4 and 6 (2 to 10 at ``LANES = 3``), each read serving two groups and the last
+one four, delays the test pixel to meet the
 resampled pixels, takes the median, the difference and the flags, and packs the
 results into four-pixel beats. The beats go to the result buffer at the south
 edge.

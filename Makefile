@@ -1,0 +1,51 @@
+# Die compare engine: simulation, model, flow and sign-off
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := tb/dce_tb.sv
+MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
+TESTS := workload config edges spread brightness idle offsets bubbles backpressure reset
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Irtl -Itb --top-module dce_tb -j $(THREADS)
+
+.PHONY: help sim sim-lanes3 model model-test vectors-check ci signoff signoff-early lock
+
+help:
+	@echo "make ci           what CI runs: sign-off lock, design and bench, the model's tests, the flow"
+	@echo "                  through global placement, the early sign-off and the floorplan check"
+	@echo "make sim          the testbench's runs in Verilator (LANES = 4)"
+	@echo "make sim-lanes3   the same runs at LANES = 3, outside sign-off"
+	@echo "make model-test   the reference model's own tests"
+	@echo "make signoff      the whole flow to GDS, then every sign-off check"
+
+# Simulation of our own, outside sign-off
+$(BUILD)/sim/lanes%/obj/Vdce_tb: $(RTL_FILES) $(BENCH_FILES) $(MODELS)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) +define+DCE_LANES=$* --Mdir $(@D) $(MODELS) $(RTL_FILES) $(BENCH_FILES) >$(BUILD)/sim/lanes$*/build.log 2>&1 \
+		|| { tail -30 $(BUILD)/sim/lanes$*/build.log; exit 1; }
+
+define run_bench
+	@pass=0; fail=0; \
+	for test in $(TESTS); do \
+		$(1) +test=$$test +period_ns=0.889 >$(2)/$$test.log 2>&1; \
+		if [ "$$(grep -v "^- " $(2)/$$test.log | tail -n 1)" = "BENCH PASS" ]; then pass=$$((pass+1)); echo "pass  $$test  $$(grep '^FIGURE' $(2)/$$test.log | tr '\n' ' ')"; \
+		else fail=$$((fail+1)); echo "FAIL  $$test  (see $(2)/$$test.log)"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+endef
+
+sim: $(BUILD)/sim/lanes4/obj/Vdce_tb
+	$(call run_bench,$<,$(BUILD)/sim/lanes4)
+
+sim-lanes3: $(BUILD)/sim/lanes3/obj/Vdce_tb
+	$(call run_bench,$<,$(BUILD)/sim/lanes3)
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+vectors-check:
+	$(PYTHON) model/gen_vectors.py --check
