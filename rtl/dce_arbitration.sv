@@ -181,10 +181,8 @@ module dce_arbitration #(
   end
 
   // Result beats
-`ifndef SYNTHESIS
   logic [2:0] beat_word;
   logic [3:0] beat_group;
-`endif
 
   if (LANES == 4) begin : g_direct
     always_ff @(posedge unit_clk) begin
@@ -199,12 +197,10 @@ module dce_arbitration #(
       res_user[1] <= tags[8].last_line && (tags[8].word == 3'd7) && (tags[8].group == 4'(GROUPS - 1));
     end
 
-`ifndef SYNTHESIS
     always_ff @(posedge unit_clk) begin
       beat_word <= tags[8].word;
       beat_group <= tags[8].group;
     end
-`endif
   end else begin : g_gearbox
     localparam int PENDING = 2 * LANES - 2;
     localparam int JOINED = PENDING + LANES + 4;
@@ -275,7 +271,6 @@ module dce_arbitration #(
       res_user <= {joined[3].frame_end, joined[0].frame_start};
     end
 
-`ifndef SYNTHESIS
     always_ff @(posedge unit_clk) begin
       beat_word <= joined[0].word;
       beat_group <= joined[0].group;
@@ -283,10 +278,8 @@ module dce_arbitration #(
 
     pending_room : assert property (@(posedge unit_clk) disable iff (reset)
       total <= 5'(PENDING + 4));
-`endif
   end
 
-`ifndef SYNTHESIS
   // Stages from the test read to res_*: store read, read register, lane
   // select, delay, median, difference, beat register. A beat is in res_* nine
   // cycles after the lane select of its group in the resamplers, and the read
@@ -319,6 +312,5 @@ module dce_arbitration #(
 
   read_to_beat_latency : assert property (@(posedge unit_clk) disable iff (reset)
     res_valid |-> read_found);
-`endif
 
 endmodule
