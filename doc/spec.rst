@@ -246,15 +246,25 @@ Every store has one port. Within a word period the slots are fixed:
    * - Slot ``s``
      - Reference store
      - Test store
-   * - 0, 2, 4, ...
-     - 0 to 3: row fetch; 4, 5: moments; 6: prefetch, else write
-     - test pixel reads (arbitration)
-   * - 1
-     - (see left)
-     - moment read
-   * - 3, 5, 7, ...
-     - 7 and above: ingest write
+   * - 0
+     - row fetch
      - ingest write
+   * - 1
+     - row fetch
+     - moment read
+   * - 2, 3
+     - row fetch
+     - 2: test pixel read; 3: ingest write
+   * - 4, 5
+     - moment reads
+     - 4: test pixel read; 5: ingest write
+   * - 6
+     - band prefetch when due, else ingest write
+     - test pixel read
+   * - 7 and above
+     - ingest write
+     - ingest write (at ``LANES = 3`` even slots up to 10 are test pixel
+       reads)
 
 In a period that waits, every slot of every store is a write slot. Read data
 appears on the macro's ``rd_out`` in the cycle after the read slot and is valid
@@ -285,23 +295,51 @@ Moments
 ~~~~~~~
 
 The moment units work on pairs of lines ``(m, m+1)``, ``m`` even within the
-frame, over two periods. Word ``k`` of the pair needs words ``k`` of reference
-lines ``m-1`` to ``m+2`` (four reads at slots 4 and 5 of two word periods) and
-of test lines ``m`` and ``m+1`` (two reads at slot 1). Reads for word ``k``
-happen in word periods ``2k`` and ``2k+1`` of the pair, and word ``k`` is
-processed in word periods ``2k+2`` (line ``m``) and ``2k+3`` (line ``m+1``),
-``LANES`` columns a cycle. So the pair reads each reference line twice in two
-periods instead of three times in one, which is what brings the reference port
-within eight slots. The last word of a pair is processed in the first two word
-periods of the following period, whatever that period does.
+frame, over two periods. The second period of a pair always follows the first,
+because the data for the whole pair is checked before the first one runs. Word
+``k`` of the pair needs words ``k`` of reference lines ``m-1`` to ``m+2`` and of
+test lines ``m`` and ``m+1``. Reads for word ``k`` happen in pair word periods
+``2k`` and ``2k+1`` (pair word period ``p`` runs from 0 to 15 over the two
+periods):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Pair word period ``2k``
+     - Pair word period ``2k+1``
+   * - 1 (test store, issued by the unit of reference A)
+     - test line ``m``
+     - test line ``m+1``
+   * - 4 (reference store)
+     - line ``m``
+     - line ``m+1``
+   * - 5 (reference store)
+     - line ``m-1``
+     - line ``m+2``
+
+Word ``k`` is processed in word periods ``2k+2`` (line ``m``) and ``2k+3``
+(line ``m+1``), ``LANES`` columns a cycle, so the first column of word ``k+1``,
+which ``gx`` needs at the word's right edge, has been read by then. The pair
+reads each reference line twice in two periods instead of three times in one,
+which is what brings the reference port within eight slots. The last word of a
+pair is processed in the first two word periods of the following period,
+whatever that period does. The test store holds every line of its frame, so
+``lo_t`` is always 0 and test reads are never clamped.
 
 Each lane forms ``gx``, ``gy`` and ``d`` and five products; the unit adds each
-line's 16-pixel patch rows into two per-patch pair sums, and after word ``k`` of
-both lines the sums of patches ``2k`` and ``2k+1`` go to the sum store. Both
-moment units run in step, so one 240-bit word at address ``bank * 16 + p``
-holds both references' five sums (reference A in bits ``[119:0]``, B in
-``[239:120]``, each as ``{Syd, Sxd, Syy, Sxy, Sxx}`` from the top). The first
-pair of a band writes its sums without reading. The bank toggles at every band.
+line's 16-pixel patch rows into two per-patch pair sums (21 bits, at most
+1,036,320 in magnitude), and after word ``k`` of both lines the sums of patches
+``2k`` and ``2k+1`` go to the sum store. Both moment units run in step, so one
+word at address ``{0, bank, p}`` holds both references' five sums (reference A
+in bits ``[119:0]``, B in ``[239:120]``, each as ``{Syd, Sxd, Syy, Sxy, Sxx}``
+from the top, bits ``[255:240]`` zero). The bank toggles at every band. The
+sum store's single port is shared by fixed cycles. With ``P`` the cycle of the
+last pick of line ``m+1`` of a word, the two old words are read at ``P+3`` and
+``P+4`` (not at a band's first pair, whose sums are written without reading)
+and written back at ``P+6`` and ``P+7``; at ``WP = 8`` these are slots 1, 2, 4
+and 5 of the next even pair word period. The solvers read at slot 1 of odd word
+periods only, which the moment accesses never use.
 
 Band timing
 ~~~~~~~~~~~
@@ -332,10 +370,16 @@ solvers write a shift bank only while the resampler uses the other one.
 Solver
 ~~~~~~
 
-One 24 x 24 signed multiplier per reference, pipelined, forms the six products,
-and two 7-step restoring dividers form the quotients ``min(96, 32|n| / det)``.
-The shift table holds two banks of 16 entries ``{v, u}``, and a read port gives
-the fetchers an entry by bank and patch.
+The solvers start in word period 3 of period ``Y + 16``, after the sums of the
+band's last word are written, and read one patch every two word periods, one
+word serving both references. Each solver has one 24 x 24 signed multiplier, a
+carry-save product tree and a final adder in separate stages, which forms the
+six products in six cycles, and two non-restoring dividers of two cycles a
+quotient bit. The clamp is decided first (``32*|n| >= 97*det``) and only a
+quotient below 97 is divided out. A patch's ``{v, u}`` is in the table 25
+cycles after its sums arrive, so at ``WP = 8`` the last entry of a band is
+written 28 cycles before period ``Y + 21``. The shift table holds two banks of
+16 entries, read by the fetchers straight from its registers.
 
 Row fetch and row store
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -487,6 +487,15 @@ def case_offsets(random):
     return frames
 
 
+def case_bubbles(random):
+    # A tall frame first, so that line numbers above 255 and the bottom clamp of
+    # a leading reference at such lines are exercised
+    config = Config(dx_a=1, dy_a=3, dx_b=-2, dy_b=-1, bright=40, dark=40)
+    frames = [textured_frame(random, 288, config), textured_frame(random, 32, config)]
+    frames[0].words_before.append(config.to_word())
+    return frames
+
+
 def two_workload_frames(config):
     def case(random):
         frames = [textured_frame(random, 32, config) for index in range(2)]
@@ -503,7 +512,7 @@ CASE_TABLE = {
     "brightness": (105, case_brightness, check_brightness),
     "idle": (106, case_idle, None),
     "offsets": (107, case_offsets, None),
-    "bubbles": (108, two_workload_frames(Config(dx_a=1, dy_a=3, dx_b=-2, dy_b=-1, bright=40, dark=40)), None),
+    "bubbles": (108, case_bubbles, None),
     "backpressure": (109, two_workload_frames(Config(dx_a=-4, dy_a=0, dx_b=5, dy_b=2, bright=40, dark=40)), None),
     "reset_before": (110, two_workload_frames(Config(dx_a=6, dy_a=-1, dx_b=-1, dy_b=4, bright=40, dark=40)), None),
     "reset_after": (111, two_workload_frames(Config(dx_a=-7, dy_a=2, dx_b=3, dy_b=-3, bright=30, dark=50)), None),
