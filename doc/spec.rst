@@ -372,11 +372,11 @@ Solver
 
 The solvers start in word period 3 of period ``Y + 16``, after the sums of the
 band's last word are written, and read one patch every two word periods, one
-word serving both references. Each solver has one 24 x 24 signed multiplier, a
-carry-save product tree and a final adder in separate stages, which forms the
+word serving both references. Each solver has one 24 x 24 signed multiplier (radix-4
+Booth digits, a carry-save product tree and a final adder in separate stages), which forms the
 six products in six cycles, and two non-restoring dividers of two cycles a
 quotient bit. The clamp is decided first (``32*|n| >= 97*det``) and only a
-quotient below 97 is divided out. A patch's ``{v, u}`` is in the table 25
+quotient below 97 is divided out. A patch's ``{v, u}`` is in the table 26
 cycles after its sums arrive, so at ``WP = 8`` the last entry of a band is
 written 28 cycles before period ``Y + 21``. The shift table holds two banks of
 16 entries, read by the fetchers straight from its registers.

@@ -5,6 +5,8 @@
 // quotient below 128, which is ready 15 cycles after the start.
 module dce_divider (
   input  logic               clk,
+  input  logic               run,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               step,
   input  logic signed [47:0] numerator,
@@ -45,27 +47,62 @@ module dce_divider (
                    + {23'd0, ~remainder[REMAINDER_BITS-1]};
   assign high_sum = remainder[46:23] + high_addend + {23'd0, low_carry};
 
+  // Register banks, each clocked only when it loads
+  logic load_clk;
+  logic remainder_clk;
+  logic low_clk;
+
+  dce_clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (run & start),
+    .test_enable(scan_en),
+    .gated_clk  (load_clk)
+  );
+
+  dce_clock_gate u_remainder_gate (
+    .clk        (clk),
+    .enable     (run & (start | (step & high_turn))),
+    .test_enable(scan_en),
+    .gated_clk  (remainder_clk)
+  );
+
+  dce_clock_gate u_low_gate (
+    .clk        (clk),
+    .enable     (run & step & ~high_turn),
+    .test_enable(scan_en),
+    .gated_clk  (low_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= magnitude;
-      divisor <= det[44:0];
-      quotient <= '0;
       high_turn <= 1'b0;
-      negative <= numerator[47];
-      saturated <= (numerator >= $signed({det[45:0], 2'b00}))
-                   || (negated_numerator >= $signed({det[45:0], 2'b00}));
-      singular <= det == '0;
     end else if (step) begin
       high_turn <= !high_turn;
-      if (high_turn) begin
-        remainder <= {high_sum[22:0], low_part, 1'b0};
-        quotient <= {quotient[5:0], ~high_sum[23]};
-      end else begin
-        low_part <= low_sum[22:0];
-        low_carry <= low_sum[23];
-        high_addend <= addend[46:23];
-      end
     end
+  end
+
+  always_ff @(posedge load_clk) begin
+    divisor <= det[44:0];
+    negative <= numerator[47];
+    saturated <= (numerator >= $signed({det[45:0], 2'b00}))
+                 || (negated_numerator >= $signed({det[45:0], 2'b00}));
+    singular <= det == '0;
+  end
+
+  always_ff @(posedge remainder_clk) begin
+    if (start) begin
+      remainder <= magnitude;
+      quotient <= '0;
+    end else begin
+      remainder <= {high_sum[22:0], low_part, 1'b0};
+      quotient <= {quotient[5:0], ~high_sum[23]};
+    end
+  end
+
+  always_ff @(posedge low_clk) begin
+    low_part <= low_sum[22:0];
+    low_carry <= low_sum[23];
+    high_addend <= addend[46:23];
   end
 
   always_comb begin

@@ -1,8 +1,9 @@
 // Moment unit of one reference: gradients, products and patch sums over a pair of lines.
 // For word k of the pair (m, m+1) we read reference lines m, m-1, m+1 and m+2 at
 // slots 4 and 5 of word periods 2k and 2k+1, then process line m in word period
-// 2k+2 and line m+1 in 2k+3, LANES columns a cycle. After both lines the pair
-// sums of patches 2k and 2k+1 go to the sum store. Reference A's unit also
+// 2k+2 and line m+1 in 2k+3, LANES columns a cycle. Each pair of lanes has its own
+// product trees, and their rows are added into pair sums that stay in carry-save form
+// until the sums of patches 2k and 2k+1 go to the sum store. Reference A's unit also
 // issues the test reads at slot 1, and both units capture them.
 module dce_moments #(
   parameter int LANES = dce_pkg::LANES_BUILT,
@@ -39,6 +40,10 @@ module dce_moments #(
   localparam int FIRST_ODD_GROUP = 16 / LANES;
   localparam int PAIR_BITS = 21;
 
+  // Lanes per product tree, so that a tree fits one cycle
+  localparam int TREE_LANES = 2;
+  localparam int TREES = (LANES + TREE_LANES - 1) / TREE_LANES;
+
   // The last group of a line is picked at slot 6, the first cycle in which the
   // next word's first column is in its buffer (read at slot 4)
   localparam int START_SLOT = (WORD_PERIOD + 7 - GROUPS) % WORD_PERIOD;
@@ -65,19 +70,6 @@ module dce_moments #(
 
   typedef logic [LANES+1:0][7:0] span_t;
   typedef logic [LANES-1:0][7:0] lanes_t;
-
-  function automatic logic [4:0] store_row(input logic [4:0] base, input logic signed [13:0] line,
-                                           input logic [11:0] low, input logic [11:0] high);
-    logic [4:0] row;
-    if (line < $signed({2'b00, low})) begin
-      row = low[4:0];
-    end else if (line > $signed({2'b00, high})) begin
-      row = high[4:0];
-    end else begin
-      row = line[4:0];
-    end
-    return base + row;
-  endfunction
 
   function automatic int clamped_column(input int column);
     return (column < 0) ? 0 : (column > 31) ? 31 : column;
@@ -106,13 +98,59 @@ module dce_moments #(
     return pixels;
   endfunction
 
-  // Difference halved toward zero
+  // Difference halved toward zero. We subtract the halves and move the result one step toward
+  // zero when the dropped low bits point away from it. The three candidates are formed side by
+  // side so that the comparison only selects, which keeps two carry chains out of series.
   function automatic logic signed [7:0] gradient(input logic [7:0] high, input logic [7:0] low);
-    logic signed [9:0] difference;
-    difference = $signed({2'b00, high}) - $signed({2'b00, low});
-    difference = difference + {9'd0, difference[9]};
-    return difference[8:1];
+    logic [7:0] plain;
+    logic [7:0] raised;
+    logic [7:0] lowered;
+    plain = {1'b0, high[7:1]} - {1'b0, low[7:1]};
+    raised = plain + 8'd1;
+    lowered = plain - 8'd1;
+    if (high[0] && !low[0] && high[7:1] < low[7:1]) begin
+      return raised;
+    end else if (!high[0] && low[0] && high[7:1] > low[7:1]) begin
+      return lowered;
+    end
+    return plain;
   endfunction
+
+  // Radix-4 Booth digits {negative, two, one} of a gradient
+  function automatic logic [3:0][2:0] booth_digits(input logic [7:0] value);
+    logic [8:0] bits;
+    logic [3:0][2:0] result;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 4; digit++) begin
+      result[digit][0] = bits[2*digit+1] ^ bits[2*digit];
+      result[digit][1] = (bits[2*digit+2] ^ bits[2*digit+1]) & ~result[digit][0];
+      result[digit][2] = bits[2*digit+2];
+    end
+    return result;
+  endfunction
+
+  // Rows left after each level of 3:2 adders in the running sums
+  localparam int ACCUMULATED_ROWS = 2 * TREES + 2;
+
+  function automatic int rows_at(input int level);
+    int rows;
+    rows = ACCUMULATED_ROWS;
+    for (int step = 0; step < level; step++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int level_count();
+    int levels;
+    levels = 0;
+    while (rows_at(levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
 
   logic unit_clk;
 
@@ -124,11 +162,18 @@ module dce_moments #(
   );
 
   // Store rows of lines m-1 to m+2, clamped from the registered line info so that the
-  // clamp is off the path from the control
+  // clamp is off the path from the control. The comparisons and the candidate rows get a
+  // stage of their own. The rows are ready three cycles after the line info changes, a
+  // cycle before the first read at slot 4 takes them.
   logic [10:0] pair_half_line;
   logic [4:0] base_row;
   logic [11:0] ref_low;
   logic [11:0] ref_high;
+  logic [3:0] before_low;
+  logic [3:0] after_high;
+  logic [3:0][4:0] line_rows;
+  logic [4:0] low_row;
+  logic [4:0] high_row;
   logic [3:0][4:0] ref_rows;
 
   always_ff @(posedge unit_clk) begin
@@ -140,8 +185,25 @@ module dce_moments #(
 
   always_ff @(posedge unit_clk) begin
     for (int offset = 0; offset < 4; offset++) begin
-      ref_rows[offset] <= store_row(base_row, $signed({2'b00, pair_half_line, 1'b0}) + 14'(offset - 1),
-                                    ref_low, ref_high);
+      logic signed [13:0] line;
+      line = $signed({2'b00, pair_half_line, 1'b0}) + 14'(offset - 1);
+      before_low[offset] <= line < $signed({2'b00, ref_low});
+      after_high[offset] <= line > $signed({2'b00, ref_high});
+      line_rows[offset] <= base_row + line[4:0];
+    end
+    low_row <= base_row + ref_low[4:0];
+    high_row <= base_row + ref_high[4:0];
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int offset = 0; offset < 4; offset++) begin
+      if (before_low[offset]) begin
+        ref_rows[offset] <= low_row;
+      end else if (after_high[offset]) begin
+        ref_rows[offset] <= high_row;
+      end else begin
+        ref_rows[offset] <= line_rows[offset];
+      end
     end
   end
 
@@ -378,13 +440,15 @@ module dce_moments #(
     end
   end
 
-  // Gradients and differences
+  // Gradients, differences and the Booth digits of the gradients
   logic graded;
   logic [3:0] graded_group;
   logic graded_second;
   lanes_t gx;
   lanes_t gy;
   logic [LANES-1:0][8:0] d;
+  logic [LANES-1:0][3:0][2:0] gx_digits;
+  logic [LANES-1:0][3:0][2:0] gy_digits;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -398,22 +462,31 @@ module dce_moments #(
     graded_group <= picked_group;
     graded_second <= picked_second;
     for (int lane = 0; lane < LANES; lane++) begin
-      gx[lane] <= gradient(picked_centre[lane+2], picked_centre[lane]);
-      gy[lane] <= gradient(picked_below[lane], picked_above[lane]);
+      logic [7:0] horizontal;
+      logic [7:0] vertical;
+      horizontal = gradient(picked_centre[lane+2], picked_centre[lane]);
+      vertical = gradient(picked_below[lane], picked_above[lane]);
+      gx[lane] <= horizontal;
+      gy[lane] <= vertical;
+      gx_digits[lane] <= booth_digits(horizontal);
+      gy_digits[lane] <= booth_digits(vertical);
       d[lane] <= {1'b0, picked_test[lane]} - {1'b0, picked_centre[lane+1]};
     end
   end
 
-  // Products of all lanes, summed in carry-save form per term (Sxx, Sxy, Syy, Sxd, Syd). When
-  // LANES does not divide 16 a group can straddle the patch boundary, so each half gets its own trees.
+  // Products of each pair of lanes, left as carry-save rows per term (Sxx, Sxy, Syy, Sxd, Syd).
+  // When LANES does not divide 16 a group can straddle the patch boundary, so each half gets
+  // its own trees.
   localparam bit ALIGNED = (16 % LANES) == 0;
   localparam int HALVES = ALIGNED ? 1 : 2;
 
   logic multiplied;
-  logic [3:0] multiplied_group;
-  logic multiplied_second;
-  logic [HALVES-1:0][4:0][PAIR_BITS-1:0] term_sums;
-  logic [HALVES-1:0][4:0][PAIR_BITS-1:0] term_carries;
+  logic take_even;
+  logic take_odd;
+  logic restart_even;
+  logic restart_odd;
+  logic [HALVES-1:0][TREES-1:0][4:0][PAIR_BITS-1:0] term_sums;
+  logic [HALVES-1:0][TREES-1:0][4:0][PAIR_BITS-1:0] term_carries;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -424,15 +497,16 @@ module dce_moments #(
   end
 
   always_ff @(posedge unit_clk) begin
-    multiplied_group <= graded_group;
-    multiplied_second <= graded_second;
+    take_even <= !ALIGNED || graded_group < 4'(FIRST_ODD_GROUP);
+    take_odd <= !ALIGNED || graded_group >= 4'(FIRST_ODD_GROUP);
+    restart_even <= !graded_second && graded_group == 4'd0;
+    restart_odd <= !graded_second && graded_group == 4'(FIRST_ODD_GROUP);
   end
 
   for (genvar half = 0; half < HALVES; half++) begin : g_half
     lanes_t gx_in_half;
     lanes_t gy_in_half;
-    logic [4:0][PAIR_BITS-1:0] sums_next;
-    logic [4:0][PAIR_BITS-1:0] carries_next;
+    logic [LANES-1:0][8:0] d_in_half;
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -442,88 +516,128 @@ module dce_moments #(
         member = ALIGNED || (column >= 16 * half && column < 16 * half + 16);
         gx_in_half[lane] = member ? gx[lane] : 8'd0;
         gy_in_half[lane] = member ? gy[lane] : 8'd0;
+        d_in_half[lane] = member ? d[lane] : 9'd0;
       end
     end
 
-    dce_product_tree #(.COUNT(LANES), .A_WIDTH(8), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_xx (
-      .multiplicands(gx_in_half), .multipliers(gx), .sum_row(sums_next[0]), .carry_row(carries_next[0]));
-    dce_product_tree #(.COUNT(LANES), .A_WIDTH(8), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_xy (
-      .multiplicands(gx_in_half), .multipliers(gy), .sum_row(sums_next[1]), .carry_row(carries_next[1]));
-    dce_product_tree #(.COUNT(LANES), .A_WIDTH(8), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_yy (
-      .multiplicands(gy_in_half), .multipliers(gy), .sum_row(sums_next[2]), .carry_row(carries_next[2]));
-    dce_product_tree #(.COUNT(LANES), .A_WIDTH(8), .B_WIDTH(9), .SUM_WIDTH(PAIR_BITS)) u_xd (
-      .multiplicands(gx_in_half), .multipliers(d), .sum_row(sums_next[3]), .carry_row(carries_next[3]));
-    dce_product_tree #(.COUNT(LANES), .A_WIDTH(8), .B_WIDTH(9), .SUM_WIDTH(PAIR_BITS)) u_yd (
-      .multiplicands(gy_in_half), .multipliers(d), .sum_row(sums_next[4]), .carry_row(carries_next[4]));
+    for (genvar tree = 0; tree < TREES; tree++) begin : g_tree
+      localparam int FIRST_LANE = TREE_LANES * tree;
+      localparam int COUNT = (LANES - FIRST_LANE < TREE_LANES) ? LANES - FIRST_LANE : TREE_LANES;
 
-    always_ff @(posedge unit_clk) begin
-      term_sums[half] <= sums_next;
-      term_carries[half] <= carries_next;
-    end
-  end
+      logic [4:0][PAIR_BITS-1:0] sums_next;
+      logic [4:0][PAIR_BITS-1:0] carries_next;
 
-  // Carry-save rows resolved
-  logic totalled;
-  logic take_even;
-  logic take_odd;
-  logic restart_even;
-  logic restart_odd;
-  logic [HALVES-1:0][4:0][PAIR_BITS-1:0] totals;
+      dce_product_tree #(.COUNT(COUNT), .A_WIDTH(8), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_xx (
+        .multiplicands(gx_in_half[FIRST_LANE +: COUNT]), .digits(gx_digits[FIRST_LANE +: COUNT]),
+        .sum_row(sums_next[0]), .carry_row(carries_next[0]));
+      dce_product_tree #(.COUNT(COUNT), .A_WIDTH(8), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_xy (
+        .multiplicands(gy_in_half[FIRST_LANE +: COUNT]), .digits(gx_digits[FIRST_LANE +: COUNT]),
+        .sum_row(sums_next[1]), .carry_row(carries_next[1]));
+      dce_product_tree #(.COUNT(COUNT), .A_WIDTH(8), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_yy (
+        .multiplicands(gy_in_half[FIRST_LANE +: COUNT]), .digits(gy_digits[FIRST_LANE +: COUNT]),
+        .sum_row(sums_next[2]), .carry_row(carries_next[2]));
+      dce_product_tree #(.COUNT(COUNT), .A_WIDTH(9), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_xd (
+        .multiplicands(d_in_half[FIRST_LANE +: COUNT]), .digits(gx_digits[FIRST_LANE +: COUNT]),
+        .sum_row(sums_next[3]), .carry_row(carries_next[3]));
+      dce_product_tree #(.COUNT(COUNT), .A_WIDTH(9), .B_WIDTH(8), .SUM_WIDTH(PAIR_BITS)) u_yd (
+        .multiplicands(d_in_half[FIRST_LANE +: COUNT]), .digits(gy_digits[FIRST_LANE +: COUNT]),
+        .sum_row(sums_next[4]), .carry_row(carries_next[4]));
 
-  always_ff @(posedge unit_clk) begin
-    if (reset) begin
-      totalled <= 1'b0;
-    end else begin
-      totalled <= multiplied;
-    end
-  end
-
-  always_ff @(posedge unit_clk) begin
-    take_even <= !ALIGNED || multiplied_group < 4'(FIRST_ODD_GROUP);
-    take_odd <= !ALIGNED || multiplied_group >= 4'(FIRST_ODD_GROUP);
-    restart_even <= !multiplied_second && multiplied_group == 4'd0;
-    restart_odd <= !multiplied_second && multiplied_group == 4'(FIRST_ODD_GROUP);
-    for (int half = 0; half < HALVES; half++) begin
-      for (int term = 0; term < 5; term++) begin
-        totals[half][term] <= term_sums[half][term] + term_carries[half][term];
+      always_ff @(posedge unit_clk) begin
+        term_sums[half][tree] <= sums_next;
+        term_carries[half][tree] <= carries_next;
       end
     end
   end
 
-  // Pair sums of the even and odd patch of the word
-  logic [4:0][PAIR_BITS-1:0] even_sums;
-  logic [4:0][PAIR_BITS-1:0] odd_sums;
+  // Pair sums of the even and odd patch of the word, in carry-save form ([0] sum, [1] carry).
+  // A restart drops the old sum instead of a separate load. With aligned groups every cycle
+  // belongs to one patch, so one set of adders serves both.
+  logic [1:0][4:0][PAIR_BITS-1:0] even_sums;
+  logic [1:0][4:0][PAIR_BITS-1:0] odd_sums;
+  logic [HALVES-1:0][1:0][4:0][PAIR_BITS-1:0] next_sums;
+
+  for (genvar half = 0; half < HALVES; half++) begin : g_accumulate
+    logic odd;
+    logic restart;
+    logic [ACCUMULATED_ROWS-1:0][4:0][PAIR_BITS-1:0] addends;
+
+    assign odd = (half == 1) || (HALVES == 1 && take_odd);
+    assign restart = odd ? restart_odd : restart_even;
+
+    always_comb begin
+      for (int tree = 0; tree < TREES; tree++) begin
+        addends[2*tree] = term_sums[half][tree];
+        addends[2*tree+1] = term_carries[half][tree];
+      end
+      addends[ACCUMULATED_ROWS-2] = restart ? '0 : odd ? odd_sums[0] : even_sums[0];
+      addends[ACCUMULATED_ROWS-1] = restart ? '0 : odd ? odd_sums[1] : even_sums[1];
+    end
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int INPUTS = rows_at(level);
+      localparam int ADDERS = INPUTS / 3;
+
+      logic [INPUTS-1:0][4:0][PAIR_BITS-1:0] rows_in;
+      logic [rows_at(level+1)-1:0][4:0][PAIR_BITS-1:0] rows_out;
+
+      if (level == 0) begin : g_first
+        assign rows_in = addends;
+      end else begin : g_next
+        assign rows_in = g_level[level-1].rows_out;
+      end
+
+      always_comb begin
+        for (int adder = 0; adder < ADDERS; adder++) begin
+          for (int term = 0; term < 5; term++) begin
+            logic [PAIR_BITS-1:0] first;
+            logic [PAIR_BITS-1:0] second;
+            logic [PAIR_BITS-1:0] third;
+            first = rows_in[3*adder][term];
+            second = rows_in[3*adder+1][term];
+            third = rows_in[3*adder+2][term];
+            rows_out[2*adder][term] = first ^ second ^ third;
+            rows_out[2*adder+1][term] = ((first & second) | (first & third) | (second & third)) << 1;
+          end
+        end
+        for (int rest = 0; rest < INPUTS % 3; rest++) begin
+          rows_out[2*ADDERS+rest] = rows_in[3*ADDERS+rest];
+        end
+      end
+    end
+
+    assign next_sums[half] = g_level[LEVELS-1].rows_out;
+  end
+
   logic even_clk;
   logic odd_clk;
 
   dce_clock_gate u_even_gate (
     .clk        (unit_clk),
-    .enable     (run & totalled & take_even),
+    .enable     (run & multiplied & take_even),
     .test_enable(scan_en),
     .gated_clk  (even_clk)
   );
 
   dce_clock_gate u_odd_gate (
     .clk        (unit_clk),
-    .enable     (run & totalled & take_odd),
+    .enable     (run & multiplied & take_odd),
     .test_enable(scan_en),
     .gated_clk  (odd_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    for (int term = 0; term < 5; term++) begin
-      even_sums[term] <= restart_even ? totals[0][term] : even_sums[term] + totals[0][term];
-    end
+    even_sums <= next_sums[0];
   end
 
   always_ff @(posedge odd_clk) begin
-    for (int term = 0; term < 5; term++) begin
-      odd_sums[term] <= restart_odd ? totals[HALVES-1][term] : odd_sums[term] + totals[HALVES-1][term];
-    end
+    odd_sums <= next_sums[HALVES-1];
   end
 
-  // Hand-over to the sum store. The pulse leaves two cycles after the last pick of line m+1,
-  // the even patch sums follow two cycles later and the odd ones a cycle after that.
+  // Hand-over to the sum store, resolving the carry-save pair sums on the way. The pulse leaves
+  // two cycles after the last pick of line m+1, the even patch sums follow two cycles later and
+  // the odd ones a cycle after that. The even sums are taken in the same edge that restarts them
+  // for the next word.
   logic [4:0] done;
   logic sums_clk;
 
@@ -555,7 +669,11 @@ module dce_moments #(
 
   always_ff @(posedge sums_clk) begin
     for (int term = 0; term < 5; term++) begin
-      sums[PAIR_BITS*term +: PAIR_BITS] <= done[3] ? even_sums[term] : odd_sums[term];
+      logic [PAIR_BITS-1:0] partial;
+      logic [PAIR_BITS-1:0] carry;
+      partial = done[3] ? even_sums[0][term] : odd_sums[0][term];
+      carry = done[3] ? even_sums[1][term] : odd_sums[1][term];
+      sums[PAIR_BITS*term +: PAIR_BITS] <= partial + carry;
     end
   end
 

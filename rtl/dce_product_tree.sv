@@ -1,26 +1,41 @@
-// Carry-save sum of signed products, left as two rows whose sum is the result.
-// Every product gives one Baugh-Wooley row per multiplier bit, the sign
-// corrections of all products are gathered in one constant row, and a tree of
-// 3:2 adders reduces the rows to two. The caller registers the rows and adds
-// them in the next stage. The result is modulo 2^SUM_WIDTH.
+// Carry-save sum of signed products, left as two rows whose sum is the result modulo 2^SUM_WIDTH.
+// The caller encodes and registers each multiplier as radix-4 Booth digits, so a product has
+// B_WIDTH/2 rows, each 0, M or 2M, inverted when its digit is negative. The +1 of an inversion
+// fills a free low bit of the next row, or for the last digits a low bit of the constant row that
+// gathers all sign corrections. A tree of 3:2 adders reduces the rows to two, which the caller
+// registers.
 module dce_product_tree #(
   parameter int COUNT = 1,
   parameter int A_WIDTH = 8,
   parameter int B_WIDTH = 8,
   parameter int SUM_WIDTH = 16
 ) (
-  input  logic [COUNT-1:0][A_WIDTH-1:0] multiplicands,
-  input  logic [COUNT-1:0][B_WIDTH-1:0] multipliers,
-  output logic [SUM_WIDTH-1:0]          sum_row,
-  output logic [SUM_WIDTH-1:0]          carry_row
+  input  logic [COUNT-1:0][A_WIDTH-1:0]        multiplicands,
+  // Digit bits: [0] one, [1] two, [2] negative
+  input  logic [COUNT-1:0][B_WIDTH/2-1:0][2:0] digits,
+  output logic [SUM_WIDTH-1:0]                 sum_row,
+  output logic [SUM_WIDTH-1:0]                 carry_row
 );
 
-  localparam int ROWS = COUNT * B_WIDTH + 1;
+  localparam int DIGITS = B_WIDTH / 2;
+  localparam int ROWS = COUNT * DIGITS + 1;
+  localparam int COUNT_BITS = $clog2(COUNT + 1);
 
-  // Each product's inverted sign terms owe 2^(A+B-1) - 2^(A-1) - 2^(B-1)
-  localparam longint PRODUCT_CORRECTION = (longint'(1) << (A_WIDTH - 1)) + (longint'(1) << (B_WIDTH - 1))
-                                          - (longint'(1) << (A_WIDTH + B_WIDTH - 1));
-  localparam logic [SUM_WIDTH-1:0] CORRECTION = SUM_WIDTH'(longint'(COUNT) * PRODUCT_CORRECTION);
+  if (B_WIDTH % 2 != 0) begin : g_width_check
+    $error("dce_product_tree: B_WIDTH must be even");
+  end
+
+  // Every row's sign bit is inverted, which owes 2^(A_WIDTH + 2*digit)
+  function automatic logic [SUM_WIDTH-1:0] correction();
+    logic [SUM_WIDTH-1:0] total;
+    total = '0;
+    for (int product = 0; product < COUNT; product++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        total = total - (SUM_WIDTH'(1) << (A_WIDTH + 2 * digit));
+      end
+    end
+    return total;
+  endfunction
 
   function automatic int rows_after(input int rows);
     return 2 * (rows / 3) + rows % 3;
@@ -45,29 +60,53 @@ module dce_product_tree #(
   endfunction
 
   localparam int LEVELS = level_count();
+  localparam logic [SUM_WIDTH-1:0] CORRECTION = correction();
 
-  function automatic logic [SUM_WIDTH-1:0] partial_row(input logic [A_WIDTH-1:0] operand,
-                                                       input logic select, input int position);
-    logic [A_WIDTH-1:0] terms;
-    terms = operand & {A_WIDTH{select}};
-    if (position == B_WIDTH - 1) begin
-      terms[A_WIDTH-2:0] = ~terms[A_WIDTH-2:0];
-    end else begin
-      terms[A_WIDTH-1] = ~terms[A_WIDTH-1];
-    end
-    return SUM_WIDTH'(terms) << position;
-  endfunction
+  if (CORRECTION[2*DIGITS-2+COUNT_BITS-1:0] != '0) begin : g_count_check
+    $error("dce_product_tree: the count of negative last digits overlaps the constant row");
+  end
 
   logic [SUM_WIDTH-1:0] partial_rows [ROWS];
+  logic [COUNT-1:0] last_negatives;
+  logic [COUNT_BITS-1:0] negative_count;
 
   // Partial products
   for (genvar product = 0; product < COUNT; product++) begin : g_product
-    for (genvar position = 0; position < B_WIDTH; position++) begin : g_row
-      assign partial_rows[product*B_WIDTH+position] = partial_row(multiplicands[product],
-                                                                  multipliers[product][position], position);
+    logic [A_WIDTH:0] single;
+    logic [A_WIDTH:0] double;
+
+    assign single = {multiplicands[product][A_WIDTH-1], multiplicands[product]};
+    assign double = {multiplicands[product], 1'b0};
+
+    assign last_negatives[product] = digits[product][DIGITS-1][2];
+
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
+      logic [A_WIDTH:0] terms;
+      logic [SUM_WIDTH-1:0] row;
+
+      assign terms = (({(A_WIDTH + 1){digits[product][digit][0]}} & single)
+                      | ({(A_WIDTH + 1){digits[product][digit][1]}} & double))
+                     ^ {(A_WIDTH + 1){digits[product][digit][2]}};
+      assign row = SUM_WIDTH'({~terms[A_WIDTH], terms[A_WIDTH-1:0]}) << (2 * digit);
+
+      if (digit == 0) begin : g_lowest
+        assign partial_rows[product*DIGITS] = row;
+      end else begin : g_upper
+        assign partial_rows[product*DIGITS+digit] = row
+                                                    | (SUM_WIDTH'(digits[product][digit-1][2]) << (2 * digit - 2));
+      end
     end
   end
-  assign partial_rows[ROWS-1] = CORRECTION;
+
+  // The last digits' +1s have no row above them
+  always_comb begin
+    negative_count = '0;
+    for (int product = 0; product < COUNT; product++) begin
+      negative_count += COUNT_BITS'(last_negatives[product]);
+    end
+  end
+
+  assign partial_rows[ROWS-1] = CORRECTION | (SUM_WIDTH'(negative_count) << (2 * DIGITS - 2));
 
   // Carry-save reduction, one level of 3:2 adders per step
   for (genvar level = 0; level < LEVELS; level++) begin : g_level

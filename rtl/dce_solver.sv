@@ -18,6 +18,18 @@ module dce_solver (
 
   localparam int LAST_PHASE = 25;
 
+  function automatic logic [11:0][2:0] booth_digits(input logic [23:0] value);
+    logic [24:0] bits;
+    logic [11:0][2:0] result;
+    bits = {value, 1'b0};
+    for (int index = 0; index < 12; index++) begin
+      result[index][0] = bits[2*index+1] ^ bits[2*index];
+      result[index][1] = (bits[2*index+2] ^ bits[2*index+1]) & ~result[index][0];
+      result[index][2] = bits[2*index+2];
+    end
+    return result;
+  endfunction
+
   logic solver_clk;
   logic [LAST_PHASE:1] phase;
   logic busy;
@@ -40,6 +52,41 @@ module dce_solver (
     end
   end
 
+  // Register banks that load in one phase each get a gate, which spares a hold multiplexer
+  // per bit
+  logic sums_clk;
+  logic held_clk;
+  logic det_clk;
+  logic numerator_clk;
+
+  dce_clock_gate u_sums_gate (
+    .clk        (solver_clk),
+    .enable     (run & sums_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sums_clk)
+  );
+
+  dce_clock_gate u_held_gate (
+    .clk        (solver_clk),
+    .enable     (run & (phase[4] | phase[6] | phase[8])),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  dce_clock_gate u_det_gate (
+    .clk        (solver_clk),
+    .enable     (run & phase[5]),
+    .test_enable(scan_en),
+    .gated_clk  (det_clk)
+  );
+
+  dce_clock_gate u_numerator_gate (
+    .clk        (solver_clk),
+    .enable     (run & (phase[7] | phase[9])),
+    .test_enable(scan_en),
+    .gated_clk  (numerator_clk)
+  );
+
   // Patch sums
   logic signed [23:0] sxx;
   logic signed [23:0] sxy;
@@ -49,39 +96,42 @@ module dce_solver (
   logic [3:0] patch_in;
   logic bank_in;
 
-  always_ff @(posedge solver_clk) begin
-    if (sums_valid) begin
-      sxx <= sums[23:0];
-      sxy <= sums[47:24];
-      syy <= sums[71:48];
-      sxd <= sums[95:72];
-      syd <= sums[119:96];
-      patch_in <= patch;
-      bank_in <= bank;
+  always_ff @(posedge sums_clk) begin
+    sxx <= sums[23:0];
+    sxy <= sums[47:24];
+    syy <= sums[71:48];
+    sxd <= sums[95:72];
+    syd <= sums[119:96];
+    patch_in <= patch;
+    bank_in <= bank;
+  end
+
+  // Products in the order Sxx*Syy, Sxy*Sxy, Syy*Sxd, Sxy*Syd, Sxx*Syd, Sxy*Sxd. The multiplier
+  // is registered as radix-4 Booth digits {negative, two, one}.
+  logic signed [23:0] multiplicand;
+  logic signed [23:0] next_multiplier;
+  logic [11:0][2:0] multiplier_digits;
+  logic signed [47:0] product;
+
+  always_comb begin
+    next_multiplier = sxd;
+    if (phase[1]) begin
+      next_multiplier = syy;
+    end else if (phase[2]) begin
+      next_multiplier = sxy;
+    end else if (phase[4] || phase[5]) begin
+      next_multiplier = syd;
     end
   end
 
-  // Products in the order Sxx*Syy, Sxy*Sxy, Syy*Sxd, Sxy*Syd, Sxx*Syd, Sxy*Sxd
-  logic signed [23:0] multiplicand;
-  logic signed [23:0] multiplier;
-  logic signed [47:0] product;
-
   always_ff @(posedge solver_clk) begin
     multiplicand <= sxy;
-    multiplier <= sxd;
-    if (phase[1]) begin
+    if (phase[1] || phase[5]) begin
       multiplicand <= sxx;
-      multiplier <= syy;
-    end else if (phase[2]) begin
-      multiplier <= sxy;
     end else if (phase[3]) begin
       multiplicand <= syy;
-    end else if (phase[4]) begin
-      multiplier <= syd;
-    end else if (phase[5]) begin
-      multiplicand <= sxx;
-      multiplier <= syd;
     end
+    multiplier_digits <= booth_digits(next_multiplier);
   end
 
   // Two stages: carry-save rows, then the final add
@@ -97,7 +147,7 @@ module dce_solver (
     .SUM_WIDTH(48)
   ) u_products (
     .multiplicands(multiplicand),
-    .multipliers  (multiplier),
+    .digits       (multiplier_digits),
     .sum_row      (tree_sum),
     .carry_row    (tree_carry)
   );
@@ -114,17 +164,17 @@ module dce_solver (
   logic signed [47:0] numerator;
   logic signed [47:0] negated_numerator;
 
-  always_ff @(posedge solver_clk) begin
-    if (phase[4] || phase[6] || phase[8]) begin
-      held <= product;
-    end
-    if (phase[5]) begin
-      det <= held - product;
-    end
-    if (phase[7] || phase[9]) begin
-      numerator <= held - product;
-      negated_numerator <= product - held;
-    end
+  always_ff @(posedge held_clk) begin
+    held <= product;
+  end
+
+  always_ff @(posedge det_clk) begin
+    det <= held - product;
+  end
+
+  always_ff @(posedge numerator_clk) begin
+    numerator <= held - product;
+    negated_numerator <= product - held;
   end
 
   // Quotients, u from phase 8 and v from phase 10
@@ -133,6 +183,8 @@ module dce_solver (
 
   dce_divider u_divider_u (
     .clk              (solver_clk),
+    .run              (run),
+    .scan_en          (scan_en),
     .start            (phase[8]),
     .step             (|phase[22:9]),
     .numerator        (numerator),
@@ -143,6 +195,8 @@ module dce_solver (
 
   dce_divider u_divider_v (
     .clk              (solver_clk),
+    .run              (run),
+    .scan_en          (scan_en),
     .start            (phase[10]),
     .step             (|phase[24:11]),
     .numerator        (numerator),
