@@ -42,8 +42,6 @@ module dce #(
   output logic [15:0] scan_out
 );
 
-  import dce_pkg::*;
-
   logic reset;
   logic run;
   logic result_room;
@@ -75,10 +73,10 @@ module dce #(
   logic [2:0] nx_word;
   logic nx_go;
   logic nx_period_start;
-  line_info_t nx_moment_info;
-  line_info_t nx_out_info;
-  line_info_t nx_next_info;
-  line_info_t nx_prefetch_info;
+  dce_pkg::line_info_t nx_moment_info;
+  dce_pkg::line_info_t nx_out_info;
+  dce_pkg::line_info_t nx_next_info;
+  dce_pkg::line_info_t nx_prefetch_info;
   logic [1:0] nx_prefetch_phase;
 
   logic test_wr_valid;

@@ -1,8 +1,9 @@
 // Engine control. It registers the reset and the stop signal, holds the
 // configuration shadow and a descriptor for each of the two frames that can be
-// in flight, and runs the line periods. Two cycles before a period starts it
-// decides from the stores' progress whether the period runs and which lines
-// each stage works on, and it tells every ingest how far ahead it may write.
+// in flight, and runs the line periods. Near the end of every period it
+// decides from the stores' progress whether the next period runs and which
+// lines its stages work on, and it tells every ingest how far ahead it may
+// write.
 module dce_control #(
   parameter int LANES = dce_pkg::LANES_BUILT
 ) (
@@ -13,7 +14,9 @@ module dce_control #(
   output logic                reset,
   output logic                run,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]         test_tdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                test_tvalid,
   input  logic                test_tready,
   input  logic                test_tuser2,
@@ -54,9 +57,7 @@ module dce_control #(
   output logic [1:0]          nx_prefetch_phase
 );
 
-  import dce_pkg::*;
-
-  localparam int WP = word_period(LANES);
+  localparam int WP = dce_pkg::word_period(LANES);
 
   typedef struct packed {
     logic              valid;
@@ -87,7 +88,7 @@ module dce_control #(
   logic [7:0] shadow_bright;
   logic [7:0] shadow_dark;
 
-  frame_t frame [2];
+  frame_t [1:0] frame;
   logic slot_t;
   logic slot_a;
   logic slot_b;
@@ -98,23 +99,32 @@ module dce_control #(
   logic [15:0] period_line;
   logic [15:0] line_now;
   logic [15:0] relative [2];
+  logic [15:0] relative_out [2];
+  logic [15:0] relative_next [2];
+  logic [15:0] relative_band [2];
+  logic [12:0] need_t [2];
+  logic [12:0] need_a [2];
+  logic [12:0] need_b [2];
   logic [15:0] start_base;
   logic period_end;
+  logic decide;
   logic start_window;
 
-  logic [1:0] kept;
-  logic [15:0] kept_a [2];
-  logic [15:0] kept_b [2];
-  logic [15:0] oldest_a;
-  logic [15:0] oldest_b;
+  logic [15:0] output_relative [2];
+  logic [1:0] clamped_a;
+  logic [1:0] clamped_b;
+  logic [15:0] clamped_room_a [2];
+  logic [15:0] clamped_room_b [2];
+  logic [15:0] open_room;
 
-  line_info_t moment [2];
-  line_info_t output_line [2];
-  line_info_t next_line [2];
-  line_info_t prefetch [2];
+  dce_pkg::line_info_t [1:0] moment;
+  dce_pkg::line_info_t [1:0] output_line;
+  dce_pkg::line_info_t [1:0] next_line;
+  dce_pkg::line_info_t [1:0] prefetch;
   logic [1:0] phase [2];
   logic [1:0] ready;
   logic go;
+  logic go_next;
 
   function automatic logic signed [4:0] limit_dx(input logic [4:0] value);
     if ($signed(value) > 5'sd8) begin
@@ -145,8 +155,9 @@ module dce_control #(
     return (a < b) ? a : b;
   endfunction
 
-  function automatic line_info_t line_info(input frame_t f, input logic [15:0] line);
-    line_info_t info;
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic dce_pkg::line_info_t line_info(input frame_t f, input logic [15:0] line);
+    dce_pkg::line_info_t info;
     info = '0;
     if (f.valid && line[15:12] == 4'd0 && line[11:0] <= f.last_t) begin
       info.valid = 1'b1;
@@ -168,21 +179,20 @@ module dce_control #(
     end
     return info;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // A store is ready for the moments of a line when it holds the last line
-  // that the line's moment pair reads, clamped into what the store keeps of
-  // the frame, or when it has finished the frame.
-  function automatic logic store_ready(input logic done, input logic started, input logic signed [13:0] avail,
-                                       input logic [11:0] line, input logic [11:0] low, input logic [11:0] high);
+  // Last line that the moment pair of a line reads from a store, clamped into
+  // the lines that the store holds of the frame
+  function automatic logic [12:0] need_line(input logic [12:0] pair_end, input logic [11:0] low, input logic [11:0] high);
     logic [12:0] need;
-    need = {1'b0, line[11:1], 1'b1} + 13'd1;
+    need = pair_end;
     if (need > {1'b0, high}) begin
       need = {1'b0, high};
     end
     if (need < {1'b0, low}) begin
       need = {1'b0, low};
     end
-    return done | (started & (avail >= $signed({1'b0, need})));
+    return need;
   endfunction
 
   dce_clock_gate u_gate (
@@ -219,8 +229,11 @@ module dce_control #(
 
   // Frame descriptors
   for (genvar d = 0; d < 2; d++) begin : g_frame
+    // A frame is dropped once every store has finished it and the current
+    // period is past its last output line, because the room of the reference
+    // ingests depends on its lines until then.
     assign free[d] = frame[d].valid & frame[d].done_t & frame[d].done_a & frame[d].done_b
-                   & ($signed({relative[d][15], relative[d]} - 17'd26) >= $signed({5'd0, frame[d].last_t}));
+                   & ($signed(output_relative[d]) > $signed({4'd0, frame[d].last_t}));
 
     always_ff @(posedge gated_clk) begin
       if (reset) begin
@@ -281,6 +294,7 @@ module dce_control #(
       if (test_frame_done) begin
         slot_t <= ~slot_t;
         frame_end <= frame[slot_t].base + 16'(test_avail) + 16'd1;
+        // A frame whose last line is L has L / 16 + 1 bands
         next_bank <= frame[slot_t].bank ^ test_avail[4] ^ 1'b1;
       end
       if (refa_frame_done) begin
@@ -293,11 +307,13 @@ module dce_control #(
   end
 
   // Frame starts
-  // A test frame may not start in the two cycles before a decision or in
-  // the one after it, because its base is taken from the period line, which
-  // the decision moves.
+  // A test frame may not start in the four cycles around the end of a
+  // decision, because the decision reads the descriptors and then moves the
+  // period line, from which the base is taken. The period line is never more
+  // than one past line_now, so only the end of the previous frame can lie
+  // beyond the test room.
   assign start_base = ($signed(frame_end - period_line) > 0) ? frame_end : period_line;
-  assign start_window = (nx_word == 3'd7) & (nx_slot >= 4'(WP - 3));
+  assign start_window = (nx_word == 3'd7) & (nx_slot >= 4'(WP - 4));
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -305,7 +321,7 @@ module dce_control #(
       refa_start_ok <= 1'b0;
       refb_start_ok <= 1'b0;
     end else begin
-      test_start_ok <= ~frame[slot_t].valid & ~start_window & ($signed(line_now + 16'd6 - start_base) >= 0);
+      test_start_ok <= ~frame[slot_t].valid & ~start_window & ($signed(line_now + 16'd6 - frame_end) >= 0);
       refa_start_ok <= frame[slot_a].valid & ~frame[slot_a].started_a;
       refb_start_ok <= frame[slot_b].valid & ~frame[slot_b].started_b;
     end
@@ -321,75 +337,76 @@ module dce_control #(
     refb_dy <= frame[slot_b].dy_b;
   end
 
-  function automatic logic [15:0] clamp_line(input logic [15:0] base, input logic signed [13:0] line,
-                                             input logic [11:0] low, input logic [11:0] high);
-    logic signed [13:0] kept_line;
-    kept_line = line;
-    if (kept_line > $signed({2'b00, high})) begin
-      kept_line = $signed({2'b00, high});
-    end
-    if (kept_line < $signed({2'b00, low})) begin
-      kept_line = $signed({2'b00, low});
-    end
-    return base + 16'(kept_line);
-  endfunction
-
-  function automatic logic [15:0] earlier_line(input logic [15:0] a, input logic [15:0] b);
-    return ($signed(a - b) < 0) ? a : b;
-  endfunction
-
   // Room
-  // The test store keeps the output line y = n - 25 and a reference store
-  // keeps row y - 2, clamped into the lines that it holds of y's frame. At
-  // the end of a frame a leading reference's last line lies up to four lines
-  // before y, so the clamped row, not n - 27, limits the reference ingest.
-  for (genvar d = 0; d < 2; d++) begin : g_kept
-    logic [15:0] output_line_relative;
+  // A reference store must keep row y - 2 of the output line y = n - 25, which
+  // allows writes up to n + 4. At the end of a frame that row is clamped to the
+  // last line that the reference holds, which for a leading reference lies up
+  // to two lines further back, and the room ends 31 lines after that line.
+  // Every term is registered from the same cycle, and the room only grows, so
+  // the two cycles of delay are safe.
+  for (genvar d = 0; d < 2; d++) begin : g_room
+    logic live;
     logic signed [13:0] row;
+    logic [11:0] high_a;
+    logic [11:0] high_b;
 
-    assign output_line_relative = line_now - frame[d].base - 16'(LAG);
-    assign row = $signed(14'(output_line_relative)) - 14'sd2;
+    assign output_relative[d] = line_now - frame[d].base - 16'(dce_pkg::LAG);
+    assign live = frame[d].valid & (output_relative[d][15:12] == 4'd0) & (output_relative[d][11:0] <= frame[d].last_t);
+    assign row = $signed(14'(output_relative[d])) - 14'sd2;
+    assign high_a = min_line(frame[d].last_t, frame[d].last_a);
+    assign high_b = min_line(frame[d].last_t, frame[d].last_b);
 
     always_ff @(posedge gated_clk) begin
-      kept[d] <= frame[d].valid & (output_line_relative[15:12] == 4'd0) & (output_line_relative[11:0] <= frame[d].last_t);
-      kept_a[d] <= clamp_line(frame[d].base, row, low_line(frame[d].dy_a), min_line(frame[d].last_t, frame[d].last_a));
-      kept_b[d] <= clamp_line(frame[d].base, row, low_line(frame[d].dy_b), min_line(frame[d].last_t, frame[d].last_b));
+      clamped_a[d] <= live & (row > $signed({2'b00, high_a}));
+      clamped_b[d] <= live & (row > $signed({2'b00, high_b}));
+      clamped_room_a[d] <= frame[d].base + 16'(high_a) + 16'd31;
+      clamped_room_b[d] <= frame[d].base + 16'(high_b) + 16'd31;
     end
   end
 
-  assign oldest_a = kept[0] ? kept_a[0] : (kept[1] ? kept_a[1] : line_now - 16'(LAG + 2));
-  assign oldest_b = kept[0] ? kept_b[0] : (kept[1] ? kept_b[1] : line_now - 16'(LAG + 2));
-
   always_ff @(posedge gated_clk) begin
+    open_room <= line_now + 16'd4;
     test_room_line <= line_now + 16'd6;
-    refa_room_line <= earlier_line(line_now + 16'd4, oldest_a + 16'd31);
-    refb_room_line <= earlier_line(line_now + 16'd4, oldest_b + 16'd31);
+    refa_room_line <= clamped_a[0] ? clamped_room_a[0] : (clamped_a[1] ? clamped_room_a[1] : open_room);
+    refb_room_line <= clamped_b[0] ? clamped_room_b[0] : (clamped_b[1] ? clamped_room_b[1] : open_room);
   end
 
   // Lines of the next period
-  always_ff @(posedge gated_clk) begin
-    relative[0] <= period_line - frame[0].base;
-    relative[1] <= period_line - frame[1].base;
-  end
-
+  // The decision takes three cycles. The positions of the lines in each frame
+  // and the lines that the moments need are registered first, go is decided
+  // from them in the next cycle, and the line information and the new period
+  // line follow in the cycle after.
   for (genvar d = 0; d < 2; d++) begin : g_lines
-    logic [15:0] band_line;
+    logic [15:0] line_relative;
+    logic [12:0] pair_end;
+
+    assign line_relative = period_line - frame[d].base;
+    assign pair_end = {1'b0, line_relative[11:1], 1'b1} + 13'd1;
+
+    always_ff @(posedge gated_clk) begin
+      relative[d] <= line_relative;
+      relative_out[d] <= line_relative - 16'(dce_pkg::LAG);
+      relative_next[d] <= line_relative - 16'(dce_pkg::LAG - 1);
+      relative_band[d] <= line_relative - 16'(dce_pkg::LAG - 4);
+      need_t[d] <= need_line(pair_end, 12'd0, frame[d].last_t);
+      need_a[d] <= need_line(pair_end, low_line(frame[d].dy_a), min_line(frame[d].last_t, frame[d].last_a));
+      need_b[d] <= need_line(pair_end, low_line(frame[d].dy_b), min_line(frame[d].last_t, frame[d].last_b));
+    end
 
     assign moment[d] = line_info(frame[d], relative[d]);
-    assign output_line[d] = line_info(frame[d], relative[d] - 16'(LAG));
-    assign next_line[d] = line_info(frame[d], relative[d] - 16'(LAG - 1));
+    assign output_line[d] = line_info(frame[d], relative_out[d]);
+    assign next_line[d] = line_info(frame[d], relative_next[d]);
 
     // The band start within the next four output lines
-    assign band_line = relative[d] - 16'(LAG - 4);
-    assign prefetch[d] = (band_line[3:2] == 2'd0) ? line_info(frame[d], {band_line[15:4], 4'd0}) : '0;
-    assign phase[d] = band_line[1:0];
+    assign prefetch[d] = (relative_band[d][3:2] == 2'd0) ? line_info(frame[d], {relative_band[d][15:4], 4'd0}) : '0;
+    assign phase[d] = relative_band[d][1:0];
 
+    // A store is ready when it holds the last line that the moment pair reads,
+    // or when it has finished the frame.
     assign ready[d] = moment[d].valid
-                    & store_ready(frame[d].done_t, 1'b1, test_avail, moment[d].line, 12'd0, frame[d].last_t)
-                    & store_ready(frame[d].done_a, frame[d].started_a, refa_avail, moment[d].line,
-                                  moment[d].lo_a, moment[d].hi_a)
-                    & store_ready(frame[d].done_b, frame[d].started_b, refb_avail, moment[d].line,
-                                  moment[d].lo_b, moment[d].hi_b);
+                    & (frame[d].done_t | (test_avail >= $signed({1'b0, need_t[d]})))
+                    & (frame[d].done_a | (frame[d].started_a & (refa_avail >= $signed({1'b0, need_a[d]}))))
+                    & (frame[d].done_b | (frame[d].started_b & (refb_avail >= $signed({1'b0, need_b[d]}))));
   end
 
   // A period runs when its moment line is ready, or when it has no moment line
@@ -398,6 +415,7 @@ module dce_control #(
 
   // Period counters and decision
   assign period_end = (nx_slot == 4'(WP - 1)) & (nx_word == 3'd7);
+  assign decide = (nx_slot == 4'(WP - 2)) & (nx_word == 3'd7);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -410,9 +428,13 @@ module dce_control #(
       nx_next_info <= '0;
       nx_prefetch_info <= '0;
       nx_prefetch_phase <= '0;
+      go_next <= 1'b0;
       period_line <= '0;
       line_now <= '0;
     end else begin
+      if (decide) begin
+        go_next <= go;
+      end
       nx_period_start <= period_end;
       if (nx_slot == 4'(WP - 1)) begin
         nx_slot <= '0;
@@ -421,20 +443,20 @@ module dce_control #(
         nx_slot <= nx_slot + 4'd1;
       end
       if (period_end) begin
-        nx_go <= go;
-        nx_moment_info <= go ? (moment[0] | moment[1]) : '0;
-        nx_out_info <= go ? (output_line[0] | output_line[1]) : '0;
-        nx_next_info <= go ? (next_line[0] | next_line[1]) : '0;
-        nx_prefetch_info <= go ? (prefetch[0] | prefetch[1]) : '0;
-        if (go && prefetch[0].valid) begin
+        nx_go <= go_next;
+        nx_moment_info <= go_next ? (moment[0] | moment[1]) : '0;
+        nx_out_info <= go_next ? (output_line[0] | output_line[1]) : '0;
+        nx_next_info <= go_next ? (next_line[0] | next_line[1]) : '0;
+        nx_prefetch_info <= go_next ? (prefetch[0] | prefetch[1]) : '0;
+        if (go_next && prefetch[0].valid) begin
           nx_prefetch_phase <= phase[0];
-        end else if (go && prefetch[1].valid) begin
+        end else if (go_next && prefetch[1].valid) begin
           nx_prefetch_phase <= phase[1];
         end else begin
           nx_prefetch_phase <= '0;
         end
         line_now <= period_line;
-        period_line <= period_line + 16'(go);
+        period_line <= period_line + 16'(go_next);
       end
     end
   end
@@ -442,7 +464,7 @@ module dce_control #(
 `ifndef SYNTHESIS
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
-      assert (!(period_end && moment[0].valid && moment[1].valid))
+      assert (!(decide && moment[0].valid && moment[1].valid))
         else $error("control: line %0d lies in two frames", period_line);
       assert (!(test_frame_start && frame[slot_t].valid))
         else $error("control: test frame started on a busy descriptor");

@@ -1,8 +1,9 @@
-// Ingest of one pixel stream. Beats of eight pixels are collected into 32-pixel
-// words, which wait in a two-word queue until their line store has a cycle
-// without a read. A reference line i is written as line base + i - dy and
-// shifted by dx as its words are formed, with the edge pixels of the strip
-// repeated, and lines that fall before the frame are taken and dropped.
+// Ingest of one pixel stream. Beats of eight pixels are assembled into 32-pixel
+// words in one of two word registers, and a finished word waits there until
+// its line store has a cycle without a read. A reference line i is written as
+// line base + i - dy, and each of its beats is shifted by dx on the way in,
+// with the edge pixels of the strip repeated. Lines that fall before the frame
+// are taken and dropped.
 module dce_ingest #(
   parameter bit REFERENCE = 1'b1
 ) (
@@ -19,7 +20,9 @@ module dce_ingest #(
 
   input  logic               start_ok,
   input  logic [15:0]        start_base,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic signed [4:0]  start_dx,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [3:0]  start_dy,
   input  logic [15:0]        room_line,
 
@@ -59,23 +62,27 @@ module dce_ingest #(
   logic [15:0] coord_next;
 
   logic trigger;
-  logic [2:0] trigger_word;
-  logic [255:0] formed;
+  logic [4:0] trigger_beat;
+  logic flush;
+  logic flush_due;
+  logic flush_due_next;
+  logic [63:0] shifted;
   logic pending;
   logic pending_next;
-  logic [2:0] pending_word;
+  logic [4:0] pending_beat;
   logic signed [13:0] pending_line;
   logic [4:0] pending_coord;
+  logic place;
+  logic complete;
 
-  logic [255:0] queue_data [2];
-  logic [2:0] queue_word [2];
-  logic signed [13:0] queue_line [2];
-  logic [4:0] queue_coord [2];
+  logic [255:0] word_data [2];
+  logic [2:0] word_index [2];
+  logic signed [13:0] word_line [2];
+  logic [4:0] word_coord [2];
   logic write_slot;
   logic read_slot;
   logic [1:0] count;
   logic [1:0] count_next;
-  logic push;
   logic pop;
 
   dce_clock_gate u_gate (
@@ -130,83 +137,104 @@ module dce_ingest #(
     endcase
   end
 
-  assign frame_done = (state == DRAIN) & ~pending & (count == 2'd0);
+  assign frame_done = (state == DRAIN) & ~pending & ~flush_due & (count == 2'd0);
 
-  // Word assembly
+  // Beat alignment
   generate
     if (REFERENCE) begin : g_shift
-      logic [5:0][63:0] window;
-      logic [383:0] shifted;
+      logic [2:0][63:0] window;
+      logic [191:0] pixels;
       logic [4:0] offset;
 
-      // Beats 4k-1 to 4k+4 stand in the window when word k is formed. At the
-      // line ends, a beat of repeated edge pixels is shifted in as well.
+      // Output beat m is taken from input beats m-1 to m+1, so it is formed
+      // one beat late. A beat of the repeated first pixel goes in ahead of
+      // each line, and one of the repeated last pixel after it, which costs
+      // one cycle per line.
       always_ff @(posedge gated_clk) begin
-        if (keep) begin
-          if (beat_index == 5'd0) begin
-            window <= {s_tdata, {8{s_tdata[7:0]}}, window[5:2]};
-          end else if (beat_index == 5'd31) begin
-            window <= {{8{s_tdata[63:56]}}, s_tdata, window[5:2]};
-          end else begin
-            window <= {s_tdata, window[5:1]};
-          end
+        if (keep && beat_index == 5'd0) begin
+          window <= {s_tdata, {8{s_tdata[7:0]}}, window[2]};
+        end else if (keep) begin
+          window <= {s_tdata, window[2:1]};
+        end else if (flush) begin
+          window <= {{8{window[2][63:56]}}, window[2:1]};
         end
         if (frame_start) begin
           offset <= 5'(start_dx + 5'sd8);
         end
       end
 
-      assign trigger = keep & (((beat_index[1:0] == 2'd0) & (beat_index != 5'd0)) | (beat_index == 5'd31));
-      assign trigger_word = (beat_index == 5'd31) ? 3'd7 : beat_index[4:2] - 3'd1;
-      assign shifted = window >> {offset, 3'b000};
-      assign formed = shifted[255:0];
-    end else begin : g_plain
-      logic [3:0][63:0] window;
+      assign pixels = window;
+      assign shifted = pixels[{offset, 3'b000} +: 64];
+      assign trigger = keep & (beat_index != 5'd0);
+      assign trigger_beat = beat_index - 5'd1;
+      assign flush = flush_due & place;
 
       always_ff @(posedge gated_clk) begin
-        if (keep) begin
-          window <= {s_tdata, window[3:1]};
+        if (reset) begin
+          flush_due <= 1'b0;
+        end else begin
+          flush_due <= flush_due_next;
         end
       end
 
-      assign trigger = keep & (beat_index[1:0] == 2'd3);
-      assign trigger_word = beat_index[4:2];
-      assign formed = window;
+      assign flush_due_next = (keep & line_end) | (flush_due & ~place);
+    end else begin : g_plain
+      logic [63:0] held;
+
+      always_ff @(posedge gated_clk) begin
+        if (keep) begin
+          held <= s_tdata;
+        end
+      end
+
+      assign shifted = held;
+      assign trigger = keep;
+      assign trigger_beat = beat_index;
+      assign flush = 1'b0;
+      assign flush_due = 1'b0;
+      assign flush_due_next = 1'b0;
     end
   endgenerate
 
+  // Word assembly
+  assign place = pending & (count != 2'd2);
+  assign complete = place & (pending_beat[1:0] == 2'd3);
+  assign pending_next = trigger | flush | (pending & ~place);
+
   always_ff @(posedge gated_clk) begin
     if (trigger) begin
-      pending_word <= trigger_word;
       pending_line <= line_now;
       pending_coord <= coord_now[4:0];
     end
-  end
-
-  // Write queue
-  assign push = pending & (count != 2'd2);
-  assign pop = wr_valid & wr_grant;
-  assign count_next = count + 2'(push) - 2'(pop);
-  assign pending_next = trigger | (pending & ~push);
-
-  assign wr_valid = count != 2'd0;
-  assign wr_addr = {queue_coord[read_slot], queue_word[read_slot]};
-  assign wr_data = queue_data[read_slot];
-
-  always_ff @(posedge gated_clk) begin
-    if (push) begin
-      queue_data[write_slot] <= formed;
-      queue_word[write_slot] <= pending_word;
-      queue_line[write_slot] <= pending_line;
-      queue_coord[write_slot] <= pending_coord;
+    if (trigger) begin
+      pending_beat <= trigger_beat;
+    end else if (flush) begin
+      pending_beat <= 5'd31;
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (place) begin
+      word_data[write_slot][64 * pending_beat[1:0] +: 64] <= shifted;
+      word_index[write_slot] <= pending_beat[4:2];
+      word_line[write_slot] <= pending_line;
+      word_coord[write_slot] <= pending_coord;
+    end
+  end
+
+  // Store write
+  assign pop = wr_valid & wr_grant;
+  assign count_next = count + 2'(complete) - 2'(pop);
+  assign wr_valid = count != 2'd0;
+  assign wr_addr = {word_coord[read_slot], word_index[read_slot]};
+  assign wr_data = word_data[read_slot];
+
   // Next beat
-  // A beat is allowed when a word it completes can enter the queue and its
-  // line is within the room that the control gives.
+  // A beat is allowed when the beat that it completes can be placed in a word
+  // and its line is within the room that the control gives.
   assign ready_next = (state_next == ACTIVE)
                     & ~(pending_next & (count_next == 2'd2))
+                    & ~flush_due_next
                     & (line_next[13] | ($signed(room_line - coord_next) >= 0));
 
   // Control state
@@ -224,7 +252,7 @@ module dce_ingest #(
       ready <= ready_next;
       pending <= pending_next;
       count <= count_next;
-      if (push) begin
+      if (complete) begin
         write_slot <= ~write_slot;
       end
       if (pop) begin
@@ -232,8 +260,8 @@ module dce_ingest #(
       end
       if (frame_start) begin
         avail <= -14'sd1;
-      end else if (pop && queue_word[read_slot] == 3'd7) begin
-        avail <= queue_line[read_slot];
+      end else if (pop && word_index[read_slot] == 3'd7) begin
+        avail <= word_line[read_slot];
       end
     end
   end
@@ -241,9 +269,9 @@ module dce_ingest #(
 `ifndef SYNTHESIS
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
-      assert (!(trigger && pending && !push))
-        else $error("ingest: word completed while the previous one waits");
-      assert (!(frame_start && count != 2'd0))
+      assert (!((trigger || flush) && pending && !place))
+        else $error("ingest: beat completed while the previous one waits");
+      assert (!(frame_start && (count != 2'd0 || pending)))
         else $error("ingest: frame started with writes outstanding");
     end
   end

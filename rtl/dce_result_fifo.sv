@@ -107,9 +107,17 @@ module dce_result_fifo (
   end
 
   // A beat pushed into an empty buffer is on the port one cycle later
-  assert property (@(posedge clk) disable iff (!rst_n)
-    push && !m_res_tvalid && stored == 3'd0 |=> m_res_tvalid && {m_res_tuser, m_res_tlast, m_res_tdata} == $past(incoming))
-    else $error("result beat pushed into an empty buffer is not on the port one cycle later");
+  logic bypass_due;
+  beat_t bypass_beat;
+
+  always_ff @(posedge clk) begin
+    bypass_due <= rst_n && push && !m_res_tvalid && stored == 3'd0;
+    bypass_beat <= incoming;
+    if (rst_n && bypass_due) begin
+      assert (m_res_tvalid && {m_res_tuser, m_res_tlast, m_res_tdata} == bypass_beat)
+        else $error("result beat pushed into an empty buffer is not on the port one cycle later");
+    end
+  end
 `endif
 
 endmodule
