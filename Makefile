@@ -8,7 +8,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 BENCH_FILES := tb/dce_tb.sv
 MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
 TESTS := workload config edges spread brightness idle offsets bubbles backpressure reset
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Irtl -Itb --top-module dce_tb -j $(THREADS)
 
 .PHONY: help sim sim-lanes3 model model-test vectors-check ci signoff signoff-early lock
@@ -49,3 +49,31 @@ model-test:
 
 vectors-check:
 	$(PYTHON) model/gen_vectors.py --check
+
+# Sign-off
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+signoff-early: $(BUILD)/flow/global_place/dce.odb
+	$(SIGNOFF) run signoff/dce.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce-early
+
+lock:
+	$(SIGNOFF) lock
+
+# What CI runs on every landing
+CI_STEPS := signoff-function model-test vectors-check flow-ci signoff-early
+
+.PHONY: signoff-function $(CI_STEPS)
+signoff-function:
+	$(SIGNOFF) run signoff/dce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce-function
+
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); echo "pass  $$step"; \
+		else fail=$$((fail+1)); echo "FAIL  $$step"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+include flow/Makefile.inc

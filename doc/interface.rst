@@ -93,7 +93,9 @@ least 32. A line is 32 beats, and beat ``b`` of a line carries columns ``8b`` to
 ``8b+7``, column ``8b+i`` in ``tdata[8i+7:8i]``. Pixels are 8-bit unsigned.
 ``tuser[0]`` is set on beat 0 of line 0 and ``tuser[1]`` on beat 31 of line
 ``H-1``. ``tlast`` is expected on beat 31 of every line; the engine counts
-beats and does not read it.
+beats and does not read it. ``tuser[1]`` is read on beat 31 only, ``tuser[0]``
+inside a frame is ignored, and a beat with ``tuser[2]`` set on a reference
+stream is taken and dropped. ``H`` is at most 4,080.
 
 The three streams carry the same strip from the three dies, frame for frame.
 They need not be in step: each stream is taken as fast as its line store has

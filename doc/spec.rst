@@ -228,12 +228,30 @@ period line ``n``, and ``n`` advances by one per running period. In period
   ``y = n - 25``,
 * the solvers and prefetch work on the band timing below.
 
-Each of these lines is either a line of a frame or void. A period runs when the
-moment line's data is in the stores (line ``n + 2`` clamped, or the frame has
-ended), or when the moment line is void and an older line still has to come out.
-A period waits, with ``n`` held, when neither is true. So at the end of a
-stream the engine runs void periods until its last line is out and then waits.
-A new frame starts at ``base = max(end of the previous frame, next n)``.
+Each of these lines is either a line of a frame or void. The decision for a
+period is taken one cycle before its line information is registered. A period
+runs when its moment line is a frame line and each store has either finished
+that frame or holds, fully written, the last line that the moment pair reads
+(``n + 2`` clamped for the first line of a pair, ``n + 1`` for the second, so a
+pair is never split by a waiting period). A period with a void moment line runs
+when its output line ``n - 25`` is a frame line. Otherwise the period waits,
+with ``n`` held, and every slot is a write slot. So at the end of a stream the
+engine runs void periods until its last line is out and then waits. A new frame
+starts at ``base = max(end of the previous frame, next n)``.
+
+A frame holds at most 4,080 lines, because line numbers are 12 bits and the
+value ``0xFFF`` stands for a last line that is not known yet. A frame
+descriptor is freed when all three ingests have finished the frame and the
+output line has passed its last line.
+
+Waiting periods come from the input side only, so their number depends on the
+configuration and the frame lengths, never on pixel data. With every input
+always valid there are none, except at a frame start with a reference at
+``dy = -4`` or at a leading offset that has to drop lines first: the first
+moment pair of the frame then needs a reference line beyond the room of the
+period before, which costs one to five waiting periods (128 to 320 cycles in
+the ``offsets`` run). A reference ingest takes 33 cycles for a line of 32
+beats.
 
 Store slot program
 ~~~~~~~~~~~~~~~~~~
