@@ -49,6 +49,7 @@ module dce #(
   logic test_start_ok;
   logic [15:0] test_base;
   logic [15:0] test_room_line;
+  logic test_accept;
   logic test_frame_start;
   logic test_frame_done;
   logic signed [13:0] test_avail;
@@ -131,7 +132,7 @@ module dce #(
     .run              (run),
     .test_tdata       (s_test_tdata[47:0]),
     .test_tvalid      (s_test_tvalid),
-    .test_tready      (s_test_tready),
+    .test_tready      (test_accept),
     .test_tuser2      (s_test_tuser[2]),
     .test_start_ok    (test_start_ok),
     .test_base        (test_base),
@@ -179,6 +180,7 @@ module dce #(
     .s_tvalid   (s_test_tvalid),
     .s_tready   (s_test_tready),
     .s_tuser    (s_test_tuser),
+    .accept     (test_accept),
     .start_ok   (test_start_ok),
     .start_base (test_base),
     .start_dx   (5'sd0),
@@ -205,6 +207,7 @@ module dce #(
     .s_tvalid   (s_refa_tvalid),
     .s_tready   (s_refa_tready),
     .s_tuser    (s_refa_tuser),
+    .accept     (),
     .start_ok   (refa_start_ok),
     .start_base (refa_base),
     .start_dx   (refa_dx),
@@ -231,6 +234,7 @@ module dce #(
     .s_tvalid   (s_refb_tvalid),
     .s_tready   (s_refb_tready),
     .s_tuser    (s_refb_tuser),
+    .accept     (),
     .start_ok   (refb_start_ok),
     .start_base (refb_base),
     .start_dx   (refb_dx),

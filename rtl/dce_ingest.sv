@@ -17,6 +17,7 @@ module dce_ingest #(
   input  logic               s_tvalid,
   output logic               s_tready,
   input  logic [2:0]         s_tuser,
+  output logic               accept,
 
   input  logic               start_ok,
   input  logic [15:0]        start_base,
@@ -93,8 +94,13 @@ module dce_ingest #(
   );
 
   // Handshake
-  assign s_tready = rst_n & ~reset & run & ((state == IDLE) ? start_ok : ready);
-  assign take = s_tvalid & s_tready;
+  // The port's ready is also gated by rst_n itself, so that no beat is taken
+  // in the first cycle of a reset. Inside, a beat offered in that cycle is
+  // taken anyway and undone by the reset one edge later; this keeps the input
+  // delay of rst_n off the whole ingest.
+  assign accept = ~reset & run & ((state == IDLE) ? start_ok : ready);
+  assign s_tready = rst_n & accept;
+  assign take = s_tvalid & accept;
   assign frame_start = take & (state == IDLE) & s_tuser[0] & ~s_tuser[2];
   assign pixel = frame_start | (take & (state == ACTIVE) & ~s_tuser[2]);
 
