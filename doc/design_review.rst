@@ -147,13 +147,15 @@ review of the plan.
        signal that gates the clock of the whole engine.
      - Bench run ``backpressure``.
    * - DR15
-     - ``m_res_tvalid`` held low by ``rst_n`` through logic would make a path
-       from the north pin to the south pin of 356 + 400 ps plus 400 um of wire.
+     - Outputs held low by ``rst_n`` through logic make paths from the
+       ``rst_n`` pin to the output pins, which the port budgets leave 106 ps
+       for (889 - 356 - 400 - 27). After global placement ``s_*_tready`` missed
+       by up to 260 ps.
      - minor
-     - ``m_res_tvalid`` is a register reset by ``rst_n`` directly and falls at
-       the first edge of the reset; ``s_*_tready`` is gated by ``rst_n`` at the
-       north edge.
-     - Bench run ``reset``.
+     - Every ``s_*_tready`` and ``m_res_tvalid`` is a register output that
+       falls at the first edge at which ``rst_n`` is sampled low; a beat offered
+       in that cycle belongs to the stream that the reset cuts.
+     - Bench run ``reset``; port timing after placement.
    * - DR16
      - At ``LANES = 3`` a 32-pixel word takes 10.67 cycles, which no fixed slot
        program can follow.

@@ -178,10 +178,13 @@ Reset
 ``rst_n`` is sampled on the rising edge of ``core_clk``. The engine has one
 reset, and every part of it is reset together.
 
-* While ``rst_n`` is low, and in the first cycle after it rises, every
-  ``s_*_tready`` is low. ``s_*_tready`` is gated by ``rst_n`` itself, so no beat
-  is taken in the cycle in which ``rst_n`` first falls.
-* ``m_res_tvalid`` is low from the first edge at which ``rst_n`` is sampled low.
+* Every ``s_*_tready`` and ``m_res_tvalid`` is low from the first rising edge
+  at which ``rst_n`` is sampled low, while ``rst_n`` stays low, and, for the
+  ``tready`` outputs, in the first cycle after it rises. Each of these ports is
+  driven straight from a register, because the port budgets (356 ps in, 400 ps
+  out) leave no time for a path from ``rst_n`` through logic to an output. A
+  beat offered in the cycle in which ``rst_n`` first falls may still be taken;
+  it belongs to the stream that the reset cuts and is dropped with it.
 * Reset clears the configuration to the values in the table above, empties the
   line stores and the result buffer, and drops every frame in progress. A
   stream that was cut by reset must start again with a frame start; beats before
