@@ -9,7 +9,9 @@ module dce_compare #(
   input  logic [3:0]          nx_slot,
   input  logic [2:0]          nx_word,
   input  logic                nx_go,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                nx_period_start,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  dce_pkg::line_info_t nx_out_info,
   input  dce_pkg::line_info_t nx_next_info,
   input  dce_pkg::line_info_t nx_prefetch_info,
@@ -54,7 +56,6 @@ module dce_compare #(
     .nx_slot          (nx_slot),
     .nx_word          (nx_word),
     .nx_go            (nx_go),
-    .nx_period_start  (nx_period_start),
     .nx_out_info      (nx_out_info),
     .nx_next_info     (nx_next_info),
     .nx_prefetch_info (nx_prefetch_info),
@@ -81,7 +82,6 @@ module dce_compare #(
     .nx_slot          (nx_slot),
     .nx_word          (nx_word),
     .nx_go            (nx_go),
-    .nx_period_start  (nx_period_start),
     .nx_out_info      (nx_out_info),
     .nx_next_info     (nx_next_info),
     .nx_prefetch_info (nx_prefetch_info),

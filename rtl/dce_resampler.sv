@@ -1,8 +1,9 @@
 // Bilinear resampler of one lane and one reference. At the slot of each group
 // the lane picks its four pixels and the patch's fractions from the row
-// registers. Horizontal interpolation, the vertical difference, the vertical
-// multiply and the add with rounding then take a stage each, and a last
-// register carries the pixel towards the arbitration.
+// registers. We write each interpolation as a sum of rows, one per weight bit,
+// each picking the near or the far pixel, and keep the sums in carry-save form
+// until a stage of their own adds them, because ABC builds a multiply and an
+// add in one stage as a long carry chain.
 module dce_resampler #(
   parameter int LANES = dce_pkg::LANES_BUILT,
   parameter int LANE  = 0
@@ -19,14 +20,38 @@ module dce_resampler #(
 );
 
   localparam int GROUPS = dce_pkg::word_groups(LANES);
+  localparam int H_WIDTH = 13;
+  localparam int V_WIDTH = 18;
 
-  // 32 * near + weight * (far - near) is 0 to 8160, so 13 bits are exact.
-  function automatic logic [12:0] interpolate(input logic [7:0] near, input logic [7:0] far, input logic [4:0] weight);
-    logic signed [8:0]  step;
-    logic signed [12:0] product;
-    step = $signed({1'b0, far}) - $signed({1'b0, near});
-    product = $signed({1'b0, weight}) * step;
-    return {near, 5'b00000} + 13'(product);
+  // One level of 3:2 adders, returned as {carries, sums}
+  function automatic logic [1:0][V_WIDTH-1:0] add_3_2(input logic [V_WIDTH-1:0] first, input logic [V_WIDTH-1:0] second,
+                                                      input logic [V_WIDTH-1:0] third);
+    logic [V_WIDTH-1:0] sums;
+    logic [V_WIDTH-1:0] carries;
+    sums = first ^ second ^ third;
+    carries = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carries, sums};
+  endfunction
+
+  // 32 * near + weight * (far - near) is near plus, for every weight bit i,
+  // 2^i times far where the bit is set and near where it is clear. The six
+  // rows are reduced to two in three levels.
+  function automatic logic [1:0][H_WIDTH-1:0] horizontal_rows(input logic [7:0] near, input logic [7:0] far,
+                                                              input logic [4:0] weight);
+    logic [5:0][V_WIDTH-1:0] rows;
+    logic [1:0][V_WIDTH-1:0] first_low;
+    logic [1:0][V_WIDTH-1:0] first_high;
+    logic [1:0][V_WIDTH-1:0] second;
+    logic [1:0][V_WIDTH-1:0] third;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      rows[bit_index] = V_WIDTH'(weight[bit_index] ? far : near) << bit_index;
+    end
+    rows[5] = V_WIDTH'(near);
+    first_low = add_3_2(rows[0], rows[1], rows[2]);
+    first_high = add_3_2(rows[3], rows[4], rows[5]);
+    second = add_3_2(first_low[0], first_low[1], first_high[0]);
+    third = add_3_2(second[0], second[1], first_high[1]);
+    return {H_WIDTH'(third[1]), H_WIDTH'(third[0])};
   endfunction
 
   logic gated_clk;
@@ -92,42 +117,61 @@ module dce_resampler #(
     fy_select <= pick_fy;
   end
 
-  // Horizontal interpolation
-  logic [12:0] h0;
-  logic [12:0] h1;
-  logic [4:0]  fy_horizontal;
+  // Horizontal rows
+  logic [1:0][H_WIDTH-1:0] h0_saved;
+  logic [1:0][H_WIDTH-1:0] h1_saved;
+  logic [4:0]              fy_rows;
 
   always_ff @(posedge gated_clk) begin
-    h0 <= interpolate(p00, p01, fx);
-    h1 <= interpolate(p10, p11, fx);
-    fy_horizontal <= fy_select;
+    h0_saved <= horizontal_rows(p00, p01, fx);
+    h1_saved <= horizontal_rows(p10, p11, fx);
+    fy_rows <= fy_select;
   end
 
-  // Vertical difference
-  logic signed [13:0] vertical_step;
-  logic [12:0]        h0_difference;
+  // Horizontal add, exact in 13 bits because h0 and h1 are at most 8160
+  logic [H_WIDTH-1:0] h0;
+  logic [H_WIDTH-1:0] h1;
   logic [4:0]         fy;
 
   always_ff @(posedge gated_clk) begin
-    vertical_step <= $signed({1'b0, h1}) - $signed({1'b0, h0});
-    h0_difference <= h0;
-    fy <= fy_horizontal;
+    h0 <= h0_saved[0] + h0_saved[1];
+    h1 <= h1_saved[0] + h1_saved[1];
+    fy <= fy_rows;
   end
 
-  // Vertical multiply, with h0 + 16 carrying the rounding constant 32 * 16
-  logic signed [18:0] vertical_product;
-  logic [13:0]        h0_rounding;
+  // Vertical rows
+  // The rows are fy's five picks of h0 or h1, h0 itself and the rounding
+  // constant 512, reduced to two in four levels.
+  logic [6:0][V_WIDTH-1:0] vertical_rows;
+  logic [1:0][V_WIDTH-1:0] vertical_low;
+  logic [1:0][V_WIDTH-1:0] vertical_high;
+  logic [1:0][V_WIDTH-1:0] vertical_second;
+  logic [1:0][V_WIDTH-1:0] vertical_third;
+  logic [1:0][V_WIDTH-1:0] vertical_last;
+  logic [1:0][V_WIDTH-1:0] v_saved;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      vertical_rows[bit_index] = V_WIDTH'(fy[bit_index] ? h1 : h0) << bit_index;
+    end
+    vertical_rows[5] = V_WIDTH'(h0);
+    vertical_rows[6] = V_WIDTH'(512);
+    vertical_low = add_3_2(vertical_rows[0], vertical_rows[1], vertical_rows[2]);
+    vertical_high = add_3_2(vertical_rows[3], vertical_rows[4], vertical_rows[5]);
+    vertical_second = add_3_2(vertical_low[0], vertical_low[1], vertical_high[0]);
+    vertical_third = add_3_2(vertical_second[0], vertical_second[1], vertical_high[1]);
+    vertical_last = add_3_2(vertical_third[0], vertical_third[1], vertical_rows[6]);
+  end
 
   always_ff @(posedge gated_clk) begin
-    vertical_product <= $signed({1'b0, fy}) * vertical_step;
-    h0_rounding <= {1'b0, h0_difference} + 14'd16;
+    v_saved <= vertical_last;
   end
 
-  // Vertical add and rounding
+  // Vertical add and rounding, exact because v + 512 is below 2^18
   logic [7:0] rounded;
 
   always_ff @(posedge gated_clk) begin
-    rounded <= 8'(($signed({1'b0, h0_rounding, 5'b00000}) + vertical_product) >>> 10);
+    rounded <= 8'((v_saved[0] + v_saved[1]) >> 10);
   end
 
   // Transport

@@ -15,7 +15,6 @@ module dce_row_fetch #(
   input  logic [3:0]            nx_slot,
   input  logic [2:0]            nx_word,
   input  logic                  nx_go,
-  input  logic                  nx_period_start,
   // Each stage uses only some fields of the line descriptors
   /* verilator lint_off UNUSEDSIGNAL */
   input  dce_pkg::line_info_t   nx_out_info,
@@ -87,17 +86,7 @@ module dce_row_fetch #(
 
   assign shift_table = shifts;
 
-  // Registered timing and line descriptors
-  logic [3:0] slot;
-  logic [2:0] word;
-  logic [1:0] prefetch_phase;
-
-  always_ff @(posedge unit_clk) begin
-    slot <= nx_slot;
-    word <= nx_word;
-    prefetch_phase <= nx_prefetch_phase;
-  end
-
+  // Registered line descriptors
   typedef struct packed {
     logic        valid;
     logic [4:0]  base5;
@@ -141,33 +130,40 @@ module dce_row_fetch #(
     end
   end
 
-  // Request, first stage: the read three cycles ahead, its line and shift
-  logic [3:0]  ahead_slot;
-  logic [2:0]  ahead_word;
+  // Request, first stage: the read three cycles ahead, its line and shift.
+  // The read is decoded from the control's next slot and registered, so the
+  // shift table select starts from registers.
+  logic [3:0]  next_ahead_slot;
+  logic [2:0]  next_ahead_word;
   logic        ahead_fetch;
+  logic        ahead_prefetch;
   logic [2:0]  ahead_pair;
   logic [1:0]  ahead_step;
   fetch_line_t ahead_line;
 
   always_comb begin
-    if (int'(slot) + 3 >= WP) begin
-      ahead_slot = 4'(int'(slot) + 3 - WP);
-      ahead_word = word + 3'd1;
+    if (int'(nx_slot) + 3 >= WP) begin
+      next_ahead_slot = 4'(int'(nx_slot) + 3 - WP);
+      next_ahead_word = nx_word + 3'd1;
     end else begin
-      ahead_slot = slot + 4'd3;
-      ahead_word = word;
-    end
-    ahead_fetch = (ahead_slot < 4'd4);
-    if (ahead_fetch) begin
-      ahead_pair = ahead_word + 3'd1;
-      ahead_step = ahead_slot[1:0];
-      ahead_line = next_fetch_line;
-    end else begin
-      ahead_pair = {prefetch_phase, ahead_word[2]};
-      ahead_step = ahead_word[1:0];
-      ahead_line = prefetch_line;
+      next_ahead_slot = nx_slot + 4'd3;
+      next_ahead_word = nx_word;
     end
   end
+
+  always_ff @(posedge unit_clk) begin
+    ahead_fetch <= (next_ahead_slot < 4'd4);
+    ahead_prefetch <= (next_ahead_slot == 4'd6);
+    if (next_ahead_slot < 4'd4) begin
+      ahead_pair <= next_ahead_word + 3'd1;
+      ahead_step <= next_ahead_slot[1:0];
+    end else begin
+      ahead_pair <= {nx_prefetch_phase, next_ahead_word[2]};
+      ahead_step <= next_ahead_word[1:0];
+    end
+  end
+
+  assign ahead_line = ahead_fetch ? next_fetch_line : prefetch_line;
 
   logic        selected_fetch;
   logic        selected_prefetch;
@@ -185,7 +181,7 @@ module dce_row_fetch #(
       selected_prefetch <= 1'b0;
     end else begin
       selected_fetch <= ahead_fetch;
-      selected_prefetch <= (ahead_slot == 4'd6);
+      selected_prefetch <= ahead_prefetch;
     end
     selected_pair <= ahead_pair;
     selected_step <= ahead_step;
@@ -361,8 +357,14 @@ module dce_row_fetch #(
   end
 
   // Alignment
+  // The odd patch of a pair stays in the fetch window until the next word
+  // period's first capture. We keep only its tag when it arrives and align it
+  // in the last slot of the word period, straight into the current rows, so
+  // only the even patch needs a staging row. No other alignment falls in that
+  // slot.
   logic       align_valid;
   fetch_tag_t align_tag;
+  logic       word_end;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -371,22 +373,49 @@ module dce_row_fetch #(
       align_valid <= capture_valid && capture_last;
     end
     align_tag <= capture_tag;
+    word_end <= (nx_slot == 4'(WP - 1));
   end
 
-  logic [22:0][7:0] source;
-  patch_row_t       aligned;
+  logic              odd_tag_clk;
+  logic signed [2:0] odd_ix;
+  logic              odd_strip_end;
+  logic [4:0]        odd_fx;
+  logic [4:0]        odd_fy;
+
+  dce_clock_gate u_odd_tag_gate (
+    .clk        (clk),
+    .enable     (run && align_valid && !align_tag.prefetch && align_tag.odd),
+    .test_enable(scan_en),
+    .gated_clk  (odd_tag_clk)
+  );
+
+  always_ff @(posedge odd_tag_clk) begin
+    odd_ix <= align_tag.ix;
+    odd_strip_end <= align_tag.strip_end;
+    odd_fx <= align_tag.fx;
+    odd_fy <= align_tag.fy;
+  end
+
+  logic signed [2:0] source_ix;
+  logic              source_start;
+  logic              source_end;
+  logic [22:0][7:0]  source;
+  patch_row_t        aligned;
 
   always_comb begin
-    source = align_tag.prefetch ? window[1] : window[0];
+    source_ix = word_end ? odd_ix : align_tag.ix;
+    source_start = !word_end && align_tag.strip_start;
+    source_end = word_end ? odd_strip_end : align_tag.strip_end;
+    source = (align_tag.prefetch && !word_end) ? window[1] : window[0];
     for (int i = 0; i < 17; i++) begin
       logic signed [5:0] column;
       logic [2:0]        offset;
-      column = 6'($signed(align_tag.ix)) + 6'(i);
-      offset = 3'($signed(align_tag.ix) + 3'sd3);
-      if (align_tag.strip_start && column < 6'sd0) begin
+      column = 6'($signed(source_ix)) + 6'(i);
+      offset = 3'($signed(source_ix) + 3'sd3);
+      if (source_start && column < 6'sd0) begin
         offset = 3'(3 - i);
       end
-      if (align_tag.strip_end && column > 6'sd15) begin
+      if (source_end && column > 6'sd15) begin
         offset = 3'(18 - i);
       end
       aligned[i] = source[i + int'(offset)];
@@ -394,46 +423,37 @@ module dce_row_fetch #(
   end
 
   // The kit's scan flops have only a QN output, so a register that feeds the
-  // next one directly costs an inverter per bit. The staging rows, the delay
-  // and the prefetch rows therefore hold the inverse of the stage before them.
-  // The current rows and stage 7 of both sets hold true pixels.
+  // next one directly costs an inverter per bit. A register loaded straight
+  // from another therefore holds its inverse. The current and upper rows, which
+  // the lanes read, hold inverted pixels, so those ports are driven straight
+  // from QN.
 
-  // Staging rows of the pair for the next word period, inverted
-  pair_rows_t       staging_rows;
-  logic [1:0][4:0]  staging_fx;
-  logic [1:0][4:0]  staging_fy;
+  // Staging row of the even patch
+  logic       staging_clk;
+  patch_row_t staging_row;
+  logic [4:0] staging_fx;
+  logic [4:0] staging_fy;
 
-  for (genvar half = 0; half < 2; half++) begin : g_staging
-    logic       staging_clk;
-    patch_row_t row;
-    logic [4:0] fx;
-    logic [4:0] fy;
+  dce_clock_gate u_staging_gate (
+    .clk        (clk),
+    .enable     (run && align_valid && !align_tag.prefetch && !align_tag.odd),
+    .test_enable(scan_en),
+    .gated_clk  (staging_clk)
+  );
 
-    dce_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (run && align_valid && !align_tag.prefetch && (align_tag.odd == (half == 1))),
-      .test_enable(scan_en),
-      .gated_clk  (staging_clk)
-    );
-
-    always_ff @(posedge staging_clk) begin
-      row <= ~aligned;
-      fx <= align_tag.fx;
-      fy <= align_tag.fy;
-    end
-
-    assign staging_rows[half] = row;
-    assign staging_fx[half] = fx;
-    assign staging_fy[half] = fy;
+  always_ff @(posedge staging_clk) begin
+    staging_row <= aligned;
+    staging_fx <= align_tag.fx;
+    staging_fy <= align_tag.fy;
   end
 
   // Current rows and one-line delay
-  logic                 word_start;
-  logic                 row_shift_clk;
-  pair_rows_t           current_rows;
-  logic [1:0][4:0]      current_fx;
-  logic [1:0][4:0]      current_fy;
-  logic [7:0][1:0][16:0][7:0] delay_rows;
+  logic                       word_start;
+  logic                       row_shift_clk;
+  pair_rows_t                 current_rows;
+  logic [1:0][4:0]            current_fx;
+  logic [1:0][4:0]            current_fy;
+  logic [6:0][1:0][16:0][7:0] delay_rows;
 
   assign word_start = nx_go && (nx_slot == 4'd0);
 
@@ -445,10 +465,10 @@ module dce_row_fetch #(
   );
 
   always_ff @(posedge row_shift_clk) begin
-    current_rows <= ~staging_rows;
-    current_fx <= staging_fx;
-    current_fy <= staging_fy;
-    delay_rows <= ~{delay_rows[6:0], current_rows};
+    current_rows <= ~{aligned, staging_row};
+    current_fx <= ~{odd_fx, staging_fx};
+    current_fy <= ~{odd_fy, staging_fy};
+    delay_rows <= ~{delay_rows[5:0], current_rows};
   end
 
   // Prefetch rows
@@ -466,15 +486,15 @@ module dce_row_fetch #(
     prefetch_even <= aligned;
   end
 
-  // Pairs shift in as the prefetch completes them and shift on once per word
-  // period of the band's first line, so stage 7 always holds the pair in use.
+  // Pairs shift in as the prefetch completes them and shift on at every word
+  // start of the band's first line, when stage 7 moves to the upper rows.
   logic                       prefetch_fill;
   logic                       prefetch_use;
   logic                       prefetch_clk;
   logic [7:0][1:0][16:0][7:0] prefetch_rows;
 
   assign prefetch_fill = align_valid && align_tag.prefetch && align_tag.odd;
-  assign prefetch_use = nx_go && (nx_slot == 4'd0) && !nx_period_start && nx_out_info.valid && nx_out_info.band_first;
+  assign prefetch_use = word_start && nx_out_info.valid && nx_out_info.band_first;
 
   dce_clock_gate u_prefetch_gate (
     .clk        (clk),
@@ -488,16 +508,18 @@ module dce_row_fetch #(
   end
 
   // Upper rows
-  logic use_prefetch;
+  // The last stage of the delay takes the prefetch set instead at the first
+  // line of a band, so the lane selects start straight from registers.
+  pair_rows_t upper_rows_held;
 
-  always_ff @(posedge unit_clk) begin
-    use_prefetch <= nx_out_info.band_first;
+  always_ff @(posedge row_shift_clk) begin
+    upper_rows_held <= ~(nx_out_info.band_first ? prefetch_rows[7] : delay_rows[6]);
   end
 
-  assign lower_rows = current_rows;
-  assign fraction_x = current_fx;
-  assign fraction_y = current_fy;
-  assign upper_rows = use_prefetch ? prefetch_rows[7] : delay_rows[7];
+  assign lower_rows = ~current_rows;
+  assign fraction_x = ~current_fx;
+  assign fraction_y = ~current_fy;
+  assign upper_rows = ~upper_rows_held;
 
 `ifndef SYNTHESIS
   function automatic logic shift_in_range(input logic [15:0] shift);
@@ -516,6 +538,9 @@ module dce_row_fetch #(
 
   prefetch_fill_or_use : assert property (@(posedge unit_clk) disable iff (reset)
     !(prefetch_fill && prefetch_use));
+
+  odd_realign_slot_free : assert property (@(posedge unit_clk) disable iff (reset)
+    !(word_end && align_valid));
 `endif
 
 endmodule
