@@ -76,17 +76,53 @@ initialize_floorplan -site $site \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# Synthesis buffers
+# ABC buffers the nets that it sees loaded, as chains of small buffers. They
+# go now that the outline is fixed, and placement repair buffers the nets by
+# their real loads and lengths.
+remove_buffers
+
 # SRAM column
-# The four macros stack down the west edge from the north, mirrored so that
-# their pins, all on the left edge, face the logic to the east. Their bottom
-# edges step in 2.16 um, which is eight rows and 45 M4 tracks, so each macro
-# starts on a row and its pins sit on tracks.
-set macro_step 2.16
+# Each macro sits beside the logic that uses it, in the order of the data
+# flow: reference A's ingest, moments and row fetch, then the test store with
+# the control and the arbitration, then reference B's share, and the solvers
+# and the result buffer beside the sum store. Each share gets a band of the
+# core's height in proportion to its synthesized area (from the synthesis
+# report) plus its macro's area, and its macro is centred in that band. The
+# resamplers serve both references and count half to each.
+set unit_area {}
+set report [open $build/synth/cells_per_unit.rpt]
+gets $report
+while {[gets $report line] >= 0} {
+  lassign $line unit cells area
+  if {$unit ne "total"} {
+    dict set unit_area $unit $area
+  }
+}
+close $report
+
+proc share_area {patterns weight} {
+  global unit_area
+  set sum 0.0
+  dict for {unit area} $unit_area {
+    foreach pattern $patterns {
+      if {[string match $pattern $unit]} {
+        set sum [expr {$sum + $weight * $area}]
+        break
+      }
+    }
+  }
+  return $sum
+}
+
 set core [$block getCoreArea]
-set x [expr {double([$core xMin]) / $dbu}]
-set top [expr {double([$core yMax]) / $dbu - $macro_top_gap}]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set shares {}
+set total 0.0
 foreach entry $macro_column {
-  lassign $entry pattern master
+  lassign $entry pattern master own shared
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
@@ -97,11 +133,39 @@ foreach entry $macro_column {
     utl::error FLW 10 "$pattern matches [llength $found] instances of $master, not one"
   }
   set inst [lindex $found 0]
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set y [expr {floor(($top - $height) / $macro_step) * $macro_step}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+  set master_height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set master_area [expr {$master_height * double([[$inst getMaster] getWidth]) / $dbu}]
+  set logic [expr {[share_area $own 1.0] + [share_area $shared 0.5]}]
+  if {$logic <= 0.0} {
+    utl::error FLW 11 "no synthesized area matches the share of $pattern"
+  }
+  set weight [expr {$logic / $place_density + $master_area}]
+  lappend shares [list $inst $master_height $weight]
+  set total [expr {$total + $weight}]
+}
+
+# Macro bottoms step in 2.16 um, eight rows and 45 M4 tracks, so each macro
+# starts on a row and its pins sit on tracks.
+set macro_step 2.16
+set band_top $core_top
+set previous_bottom [expr {$core_top - $macro_top_gap + $macro_gap}]
+foreach share $shares {
+  lassign $share inst height weight
+  set band [expr {($core_top - $core_bottom) * $weight / $total}]
+  set centre [expr {$band_top - $band / 2.0}]
+  set y [expr {floor(($centre - $height / 2.0) / $macro_step) * $macro_step}]
+  set highest [expr {floor(($previous_bottom - $macro_gap - $height) / $macro_step) * $macro_step}]
+  if {$y > $highest} {
+    set y $highest
+  }
+  if {$y < $core_bottom} {
+    utl::error FLW 12 "[$inst getName] does not fit in the column"
+  }
+  place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation MY -exact
   $inst setPlacementStatus FIRM
-  set top [expr {$y - $macro_gap}]
+  puts [format "%s: band of %.1f um, bottom at %.2f um" [$inst getName] $band $y]
+  set band_top [expr {$band_top - $band}]
+  set previous_bottom $y
 }
 
 set macros [check_macros]

@@ -50,6 +50,12 @@ dfflibmap -liberty $seq_liberty {*}$dont_use_args
 techmap -map [file dirname [info script]]/scan_flops.v
 select -assert-none t:DFF*
 
+# The scan flop has only QN, so the map leaves an inverter on every output.
+# Where a register feeds another register, or the RTL keeps a stage
+# inverted, two inverters meet, and ABC would keep them as a buffer.
+opt_expr
+opt_clean
+
 # Logic
 # ABC maps with the delay script of OpenROAD-flow-scripts, which restructures
 # and remaps the logic several times. On an early trial netlist it took the
