@@ -33,11 +33,12 @@ set aspect_ratio 5.0
 set die_margin 2.16
 set site asap7sc7p5t
 # Each macro with the units that use it: their own, and those shared with
-# the other reference, which count half
+# the other reference, which count half. The three ingests take their beats
+# from the north pins, so they all count toward the northern store.
 set macro_column {
-  {*store_refa* fakeram7_256x256 {u_ingest_refa* *moments_a* *row_fetch_a*} {u_compare.g_lane*}}
-  {*store_test* fakeram7_256x256 {u_ingest_test* u_control* *arbitration*} {}}
-  {*store_refb* fakeram7_256x256 {u_ingest_refb* *moments_b* *row_fetch_b*} {u_compare.g_lane*}}
+  {*store_refa* fakeram7_256x256 {u_ingest_* *moments_a* *row_fetch_a*} {u_compare.g_lane*}}
+  {*store_test* fakeram7_256x256 {u_control* *arbitration*} {}}
+  {*store_refb* fakeram7_256x256 {*moments_b* *row_fetch_b*} {u_compare.g_lane*}}
   {*sum_store*  fakeram7_64x256  {*solver_a* *solver_b* *sum_store* u_result_fifo*} {}}
 }
 set macro_top_gap 2.16

@@ -44,12 +44,12 @@ module dce #(
 
   logic reset;
   logic run;
+  logic run_next;
   logic result_room;
 
   logic test_start_ok;
   logic [15:0] test_base;
   logic [15:0] test_room_line;
-  logic test_accept;
   logic test_frame_start;
   logic test_frame_done;
   logic signed [13:0] test_avail;
@@ -130,9 +130,10 @@ module dce #(
     .result_room      (result_room),
     .reset            (reset),
     .run              (run),
+    .run_next         (run_next),
     .test_tdata       (s_test_tdata[47:0]),
     .test_tvalid      (s_test_tvalid),
-    .test_tready      (test_accept),
+    .test_tready      (s_test_tready),
     .test_tuser2      (s_test_tuser[2]),
     .test_start_ok    (test_start_ok),
     .test_base        (test_base),
@@ -173,14 +174,12 @@ module dce #(
   ) u_ingest_test (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .run        (run),
-    .reset      (reset),
+    .run_next   (run_next),
     .scan_en    (scan_en),
     .s_tdata    (s_test_tdata),
     .s_tvalid   (s_test_tvalid),
     .s_tready   (s_test_tready),
     .s_tuser    (s_test_tuser),
-    .accept     (test_accept),
     .start_ok   (test_start_ok),
     .start_base (test_base),
     .start_dx   (5'sd0),
@@ -200,14 +199,12 @@ module dce #(
   ) u_ingest_refa (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .run        (run),
-    .reset      (reset),
+    .run_next   (run_next),
     .scan_en    (scan_en),
     .s_tdata    (s_refa_tdata),
     .s_tvalid   (s_refa_tvalid),
     .s_tready   (s_refa_tready),
     .s_tuser    (s_refa_tuser),
-    .accept     (),
     .start_ok   (refa_start_ok),
     .start_base (refa_base),
     .start_dx   (refa_dx),
@@ -227,14 +224,12 @@ module dce #(
   ) u_ingest_refb (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .run        (run),
-    .reset      (reset),
+    .run_next   (run_next),
     .scan_en    (scan_en),
     .s_tdata    (s_refb_tdata),
     .s_tvalid   (s_refb_tvalid),
     .s_tready   (s_refb_tready),
     .s_tuser    (s_refb_tuser),
-    .accept     (),
     .start_ok   (refb_start_ok),
     .start_base (refb_base),
     .start_dx   (refb_dx),
@@ -252,8 +247,8 @@ module dce #(
   // Line stores
   dce_line_store u_store_refa (
     .clk     (core_clk),
-    .run     (run),
-    .reset   (reset),
+    .rst_n   (rst_n),
+    .run_next(run_next),
     .scan_en (scan_en),
     .rd0     (moments_refa_rd),
     .addr0   (moments_refa_addr),
@@ -268,8 +263,8 @@ module dce #(
 
   dce_line_store u_store_test (
     .clk     (core_clk),
-    .run     (run),
-    .reset   (reset),
+    .rst_n   (rst_n),
+    .run_next(run_next),
     .scan_en (scan_en),
     .rd0     (moments_test_rd),
     .addr0   (moments_test_addr),
@@ -284,8 +279,8 @@ module dce #(
 
   dce_line_store u_store_refb (
     .clk     (core_clk),
-    .run     (run),
-    .reset   (reset),
+    .rst_n   (rst_n),
+    .run_next(run_next),
     .scan_en (scan_en),
     .rd0     (moments_refb_rd),
     .addr0   (moments_refb_addr),
@@ -361,8 +356,7 @@ module dce #(
   dce_result_fifo u_result_fifo (
     .clk         (core_clk),
     .rst_n       (rst_n),
-    .reset       (reset),
-    .run         (run),
+    .run_next    (run_next),
     .res_valid   (res_valid),
     .res_data    (res_data),
     .res_last    (res_last),

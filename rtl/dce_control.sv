@@ -13,6 +13,7 @@ module dce_control #(
   input  logic                result_room,
   output logic                reset,
   output logic                run,
+  output logic                run_next,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]         test_tdata,
@@ -58,10 +59,12 @@ module dce_control #(
 );
 
   localparam int WP = dce_pkg::word_period(LANES);
+  localparam int LAG = dce_pkg::LAG;
 
   typedef struct packed {
     logic              valid;
     logic [15:0]       base;
+    logic [15:0]       out_base;
     logic [11:0]       last_t;
     logic [11:0]       last_a;
     logic [11:0]       last_b;
@@ -92,25 +95,57 @@ module dce_control #(
   logic slot_t;
   logic slot_a;
   logic slot_b;
+  logic ending;
+  logic [12:0] frame_lines;
   logic [15:0] frame_end;
   logic next_bank;
   logic [1:0] free;
+  logic start_later;
+  logic [15:0] base_taken;
+  logic start_window;
 
   logic [15:0] period_line;
+  logic [15:0] period_step;
+  logic [15:0] period_out;
+  logic [15:0] period_next;
+  logic [15:0] period_band;
   logic [15:0] line_now;
+  logic period_end;
+  logic decide;
+
   logic [15:0] relative [2];
   logic [15:0] relative_out [2];
   logic [15:0] relative_next [2];
   logic [15:0] relative_band [2];
+  logic [11:0] high_a [2];
+  logic [11:0] high_b [2];
+  logic [1:0] moment_valid;
+  logic [1:0] moment_last;
+  logic [1:0] output_valid;
+  logic [1:0] output_last;
+  logic [1:0] next_valid;
+  logic [1:0] next_last;
+  logic [1:0] prefetch_valid;
+  logic [1:0] prefetch_last;
+  logic [1:0] done_t_seen;
+  logic [1:0] done_a_seen;
+  logic [1:0] done_b_seen;
+  logic [1:0] started_a_seen;
+  logic [1:0] started_b_seen;
+  logic [12:0] pair_end [2];
   logic [12:0] need_t [2];
   logic [12:0] need_a [2];
   logic [12:0] need_b [2];
-  logic [15:0] start_base;
-  logic period_end;
-  logic decide;
-  logic start_window;
+  logic [1:0] ready;
+  logic go;
+  logic go_next;
 
-  logic [15:0] output_relative [2];
+  logic [15:0] live_end [2];
+  logic [12:0] clamp_high_a [2];
+  logic [12:0] clamp_high_b [2];
+  logic [15:0] clamp_from_a [2];
+  logic [15:0] clamp_from_b [2];
+  logic [1:0] past_end;
   logic [1:0] clamped_a;
   logic [1:0] clamped_b;
   logic [15:0] clamped_room_a [2];
@@ -121,10 +156,6 @@ module dce_control #(
   dce_pkg::line_info_t [1:0] output_line;
   dce_pkg::line_info_t [1:0] next_line;
   dce_pkg::line_info_t [1:0] prefetch;
-  logic [1:0] phase [2];
-  logic [1:0] ready;
-  logic go;
-  logic go_next;
 
   function automatic logic signed [4:0] limit_dx(input logic [4:0] value);
     if ($signed(value) > 5'sd8) begin
@@ -155,25 +186,31 @@ module dce_control #(
     return (a < b) ? a : b;
   endfunction
 
+  function automatic logic in_frame(input logic valid, input logic [15:0] line, input logic [11:0] last);
+    return valid & (line[15:12] == 4'd0) & (line[11:0] <= last);
+  endfunction
+
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic dce_pkg::line_info_t line_info(input frame_t f, input logic [15:0] line);
+  function automatic dce_pkg::line_info_t line_info(input frame_t f, input logic [15:0] line, input logic valid,
+                                                    input logic last, input logic [11:0] high_ref_a,
+                                                    input logic [11:0] high_ref_b);
     dce_pkg::line_info_t info;
     info = '0;
-    if (f.valid && line[15:12] == 4'd0 && line[11:0] <= f.last_t) begin
+    if (valid) begin
       info.valid = 1'b1;
       info.base5 = f.base[4:0];
       info.line = line[11:0];
       info.frame_first = line[11:0] == 12'd0;
-      info.frame_last = line[11:0] == f.last_t;
+      info.frame_last = last;
       info.band_first = line[3:0] == 4'd0;
       info.band_last = line[3:0] == 4'd15;
       info.bank = f.bank ^ line[4];
       info.lo_t = 12'd0;
       info.hi_t = f.last_t;
       info.lo_a = low_line(f.dy_a);
-      info.hi_a = min_line(f.last_t, f.last_a);
+      info.hi_a = high_ref_a;
       info.lo_b = low_line(f.dy_b);
-      info.hi_b = min_line(f.last_t, f.last_b);
+      info.hi_b = high_ref_b;
       info.bright = f.bright;
       info.dark = f.dark;
     end
@@ -182,17 +219,17 @@ module dce_control #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Last line that the moment pair of a line reads from a store, clamped into
-  // the lines that the store holds of the frame
-  function automatic logic [12:0] need_line(input logic [12:0] pair_end, input logic [11:0] low, input logic [11:0] high);
-    logic [12:0] need;
-    need = pair_end;
-    if (need > {1'b0, high}) begin
-      need = {1'b0, high};
+  // the lines that the store holds of the frame. Both comparisons are made on
+  // the pair's line, which gives the same result because low never exceeds
+  // high (a frame has at least 32 lines).
+  function automatic logic [12:0] need_line(input logic [12:0] pair_last, input logic [11:0] low, input logic [11:0] high);
+    if (pair_last < {1'b0, low}) begin
+      return {1'b0, low};
     end
-    if (need < {1'b0, low}) begin
-      need = {1'b0, low};
+    if (pair_last > {1'b0, high}) begin
+      return {1'b0, high};
     end
-    return need;
+    return pair_last;
   endfunction
 
   dce_clock_gate u_gate (
@@ -203,9 +240,13 @@ module dce_control #(
   );
 
   // Reset and stop, on the free clock
+  // run_next is run one cycle early, so that every ingest can register its
+  // ready for the cycle in which run takes effect. The ingests, line stores
+  // and the result buffer keep their own copies of reset and run.
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
-    run <= result_room;
+    run_next <= result_room;
+    run <= run_next;
   end
 
   // Configuration shadow
@@ -228,19 +269,22 @@ module dce_control #(
   end
 
   // Frame descriptors
+  // The ingests report a frame start one cycle after its beat was taken, so a
+  // new descriptor takes the base that the test ingest saw then, and the
+  // shadow as it stood before any later configuration beat.
   for (genvar d = 0; d < 2; d++) begin : g_frame
     // A frame is dropped once every store has finished it and the current
     // period is past its last output line, because the room of the reference
     // ingests depends on its lines until then.
-    assign free[d] = frame[d].valid & frame[d].done_t & frame[d].done_a & frame[d].done_b
-                   & ($signed(output_relative[d]) > $signed({4'd0, frame[d].last_t}));
+    assign free[d] = frame[d].valid & frame[d].done_t & frame[d].done_a & frame[d].done_b & past_end[d];
 
     always_ff @(posedge gated_clk) begin
       if (reset) begin
         frame[d] <= '0;
       end else if (test_frame_start && slot_t == 1'(d)) begin
         frame[d].valid <= 1'b1;
-        frame[d].base <= test_base;
+        frame[d].base <= base_taken;
+        frame[d].out_base <= base_taken + 16'(LAG);
         frame[d].last_t <= '1;
         frame[d].last_a <= '1;
         frame[d].last_b <= '1;
@@ -283,19 +327,27 @@ module dce_control #(
   end
 
   // Frame order of each store
+  // The end of a finished test frame is summed in the cycle after it, from the
+  // descriptor that it has just left, and no frame may start in that cycle.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       slot_t <= 1'b0;
       slot_a <= 1'b0;
       slot_b <= 1'b0;
+      ending <= 1'b0;
+      frame_lines <= '0;
       frame_end <= '0;
       next_bank <= 1'b0;
     end else begin
+      ending <= test_frame_done;
       if (test_frame_done) begin
         slot_t <= ~slot_t;
-        frame_end <= frame[slot_t].base + 16'(test_avail) + 16'd1;
+        frame_lines <= 13'(test_avail[11:0]) + 13'd1;
         // A frame whose last line is L has L / 16 + 1 bands
         next_bank <= frame[slot_t].bank ^ test_avail[4] ^ 1'b1;
+      end
+      if (ending) begin
+        frame_end <= frame[~slot_t].base + 16'(frame_lines);
       end
       if (refa_frame_done) begin
         slot_a <= ~slot_a;
@@ -307,13 +359,13 @@ module dce_control #(
   end
 
   // Frame starts
-  // A test frame may not start in the four cycles around the end of a
-  // decision, because the decision reads the descriptors and then moves the
-  // period line, from which the base is taken. The period line is never more
-  // than one past line_now, so only the end of the previous frame can lie
-  // beyond the test room.
-  assign start_base = ($signed(frame_end - period_line) > 0) ? frame_end : period_line;
-  assign start_window = (nx_word == 3'd7) & (nx_slot >= 4'(WP - 4));
+  // The decision reads the descriptors through three register stages and then
+  // moves the period line, from which the base is taken. A test frame start
+  // taken in slots WP-6 to WP-1 of word 7, or in slot 0 of the next period,
+  // would reach the decision half-formed or take a base that the decision has
+  // already passed. The ingest's ready follows start_ok one cycle later, so
+  // start_ok is cleared two cycles ahead of those slots.
+  assign start_window = (nx_word == 3'd7) & ((4'(WP - 2) - nx_slot) <= 4'd6);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -321,14 +373,20 @@ module dce_control #(
       refa_start_ok <= 1'b0;
       refb_start_ok <= 1'b0;
     end else begin
-      test_start_ok <= ~frame[slot_t].valid & ~start_window & ($signed(line_now + 16'd6 - frame_end) >= 0);
+      test_start_ok <= ~frame[slot_t].valid & ~start_window & ~ending & ($signed(test_room_line - frame_end) >= 0);
       refa_start_ok <= frame[slot_a].valid & ~frame[slot_a].started_a;
       refb_start_ok <= frame[slot_b].valid & ~frame[slot_b].started_b;
     end
   end
 
+  // New frame base, max(end of the previous frame, period line)
+  // The comparison is a cycle older than the operands that it selects. This
+  // is safe because the period line only steps by one and the frame end only
+  // changes while no frame can start.
   always_ff @(posedge gated_clk) begin
-    test_base <= start_base;
+    start_later <= $signed(frame_end - period_line) > 0;
+    test_base <= start_later ? frame_end : period_line;
+    base_taken <= test_base;
     refa_base <= frame[slot_a].base;
     refa_dx <= frame[slot_a].dx_a;
     refa_dy <= frame[slot_a].dy_a;
@@ -342,25 +400,33 @@ module dce_control #(
   // allows writes up to n + 4. At the end of a frame that row is clamped to the
   // last line that the reference holds, which for a leading reference lies up
   // to two lines further back, and the room ends 31 lines after that line.
-  // Every term is registered from the same cycle, and the room only grows, so
-  // the two cycles of delay are safe.
+  // The clamp and both rooms are registered from the same line_now, and the
+  // room only grows, so the two cycles of delay are safe. The limits that they
+  // are compared with are formed from the descriptors a cycle or two earlier.
+  // That does not matter, because a frame's last lines only become known
+  // many periods before its output reaches them.
   for (genvar d = 0; d < 2; d++) begin : g_room
     logic live;
-    logic signed [13:0] row;
-    logic [11:0] high_a;
-    logic [11:0] high_b;
-
-    assign output_relative[d] = line_now - frame[d].base - 16'(dce_pkg::LAG);
-    assign live = frame[d].valid & (output_relative[d][15:12] == 4'd0) & (output_relative[d][11:0] <= frame[d].last_t);
-    assign row = $signed(14'(output_relative[d])) - 14'sd2;
-    assign high_a = min_line(frame[d].last_t, frame[d].last_a);
-    assign high_b = min_line(frame[d].last_t, frame[d].last_b);
 
     always_ff @(posedge gated_clk) begin
-      clamped_a[d] <= live & (row > $signed({2'b00, high_a}));
-      clamped_b[d] <= live & (row > $signed({2'b00, high_b}));
-      clamped_room_a[d] <= frame[d].base + 16'(high_a) + 16'd31;
-      clamped_room_b[d] <= frame[d].base + 16'(high_b) + 16'd31;
+      high_a[d] <= min_line(frame[d].last_t, frame[d].last_a);
+      high_b[d] <= min_line(frame[d].last_t, frame[d].last_b);
+      live_end[d] <= frame[d].out_base + 16'(frame[d].last_t);
+      clamp_high_a[d] <= {1'b0, min_line(frame[d].last_t, frame[d].last_a)} + 13'd2;
+      clamp_high_b[d] <= {1'b0, min_line(frame[d].last_t, frame[d].last_b)} + 13'd2;
+      clamp_from_a[d] <= frame[d].out_base + 16'(clamp_high_a[d]);
+      clamp_from_b[d] <= frame[d].out_base + 16'(clamp_high_b[d]);
+    end
+
+    // Output line within the frame, as coordinates of the period line
+    assign live = frame[d].valid & ($signed(line_now - frame[d].out_base) >= 0) & ($signed(line_now - live_end[d]) <= 0);
+
+    always_ff @(posedge gated_clk) begin
+      past_end[d] <= $signed(line_now - live_end[d]) > 0;
+      clamped_a[d] <= live & ($signed(line_now - clamp_from_a[d]) > 0);
+      clamped_b[d] <= live & ($signed(line_now - clamp_from_b[d]) > 0);
+      clamped_room_a[d] <= clamp_from_a[d] + 16'd4;
+      clamped_room_b[d] <= clamp_from_b[d] + 16'd4;
     end
   end
 
@@ -372,46 +438,66 @@ module dce_control #(
   end
 
   // Lines of the next period
-  // The decision takes three cycles. The positions of the lines in each frame
-  // and the lines that the moments need are registered first, go is decided
-  // from them in the next cycle, and the line information and the new period
-  // line follow in the cycle after.
-  for (genvar d = 0; d < 2; d++) begin : g_lines
-    logic [15:0] line_relative;
-    logic [12:0] pair_end;
+  // The period line only moves at the end of a period, so the decision is
+  // pipelined: the stage lines, their positions in each frame, the frame
+  // flags and the lines that the moments need are registered in turn. The
+  // flags and the store states are captured in the same cycle, so that a
+  // frame that ends meanwhile is seen as a whole or not at all.
+  always_ff @(posedge gated_clk) begin
+    period_step <= period_line + 16'd1;
+    period_out <= period_line - 16'(LAG);
+    period_next <= period_line - 16'(LAG - 1);
+    period_band <= period_line - 16'(LAG - 4);
+  end
 
-    assign line_relative = period_line - frame[d].base;
-    assign pair_end = {1'b0, line_relative[11:1], 1'b1} + 13'd1;
+  for (genvar d = 0; d < 2; d++) begin : g_lines
+    logic [15:0] band_line;
+
+    assign band_line = {relative_band[d][15:4], 4'd0};
 
     always_ff @(posedge gated_clk) begin
-      relative[d] <= line_relative;
-      relative_out[d] <= line_relative - 16'(dce_pkg::LAG);
-      relative_next[d] <= line_relative - 16'(dce_pkg::LAG - 1);
-      relative_band[d] <= line_relative - 16'(dce_pkg::LAG - 4);
-      need_t[d] <= need_line(pair_end, 12'd0, frame[d].last_t);
-      need_a[d] <= need_line(pair_end, low_line(frame[d].dy_a), min_line(frame[d].last_t, frame[d].last_a));
-      need_b[d] <= need_line(pair_end, low_line(frame[d].dy_b), min_line(frame[d].last_t, frame[d].last_b));
+      relative[d] <= period_line - frame[d].base;
+      relative_out[d] <= period_out - frame[d].base;
+      relative_next[d] <= period_next - frame[d].base;
+      relative_band[d] <= period_band - frame[d].base;
+
+      moment_valid[d] <= in_frame(frame[d].valid, relative[d], frame[d].last_t);
+      moment_last[d] <= relative[d][11:0] == frame[d].last_t;
+      output_valid[d] <= in_frame(frame[d].valid, relative_out[d], frame[d].last_t);
+      output_last[d] <= relative_out[d][11:0] == frame[d].last_t;
+      next_valid[d] <= in_frame(frame[d].valid, relative_next[d], frame[d].last_t);
+      next_last[d] <= relative_next[d][11:0] == frame[d].last_t;
+      // The band start within the next four output lines
+      prefetch_valid[d] <= (relative_band[d][3:2] == 2'd0) & in_frame(frame[d].valid, band_line, frame[d].last_t);
+      prefetch_last[d] <= band_line[11:0] == frame[d].last_t;
+      done_t_seen[d] <= frame[d].done_t;
+      done_a_seen[d] <= frame[d].done_a;
+      done_b_seen[d] <= frame[d].done_b;
+      started_a_seen[d] <= frame[d].started_a;
+      started_b_seen[d] <= frame[d].started_b;
+
+      pair_end[d] <= {1'b0, relative[d][11:1], 1'b1} + 13'd1;
+      need_t[d] <= need_line(pair_end[d], 12'd0, frame[d].last_t);
+      need_a[d] <= need_line(pair_end[d], low_line(frame[d].dy_a), high_a[d]);
+      need_b[d] <= need_line(pair_end[d], low_line(frame[d].dy_b), high_b[d]);
     end
 
-    assign moment[d] = line_info(frame[d], relative[d]);
-    assign output_line[d] = line_info(frame[d], relative_out[d]);
-    assign next_line[d] = line_info(frame[d], relative_next[d]);
-
-    // The band start within the next four output lines
-    assign prefetch[d] = (relative_band[d][3:2] == 2'd0) ? line_info(frame[d], {relative_band[d][15:4], 4'd0}) : '0;
-    assign phase[d] = relative_band[d][1:0];
+    assign moment[d] = line_info(frame[d], relative[d], moment_valid[d], moment_last[d], high_a[d], high_b[d]);
+    assign output_line[d] = line_info(frame[d], relative_out[d], output_valid[d], output_last[d], high_a[d], high_b[d]);
+    assign next_line[d] = line_info(frame[d], relative_next[d], next_valid[d], next_last[d], high_a[d], high_b[d]);
+    assign prefetch[d] = line_info(frame[d], band_line, prefetch_valid[d], prefetch_last[d], high_a[d], high_b[d]);
 
     // A store is ready when it holds the last line that the moment pair reads,
     // or when it has finished the frame.
-    assign ready[d] = moment[d].valid
-                    & (frame[d].done_t | (test_avail >= $signed({1'b0, need_t[d]})))
-                    & (frame[d].done_a | (frame[d].started_a & (refa_avail >= $signed({1'b0, need_a[d]}))))
-                    & (frame[d].done_b | (frame[d].started_b & (refb_avail >= $signed({1'b0, need_b[d]}))));
+    assign ready[d] = moment_valid[d]
+                    & (done_t_seen[d] | (test_avail >= $signed({1'b0, need_t[d]})))
+                    & (done_a_seen[d] | (started_a_seen[d] & (refa_avail >= $signed({1'b0, need_a[d]}))))
+                    & (done_b_seen[d] | (started_b_seen[d] & (refb_avail >= $signed({1'b0, need_b[d]}))));
   end
 
   // A period runs when its moment line is ready, or when it has no moment line
   // and an earlier line still has to be sent.
-  assign go = (moment[0].valid | moment[1].valid) ? |ready : (output_line[0].valid | output_line[1].valid);
+  assign go = (|moment_valid) ? |ready : (|output_valid);
 
   // Period counters and decision
   assign period_end = (nx_slot == 4'(WP - 1)) & (nx_word == 3'd7);
@@ -448,15 +534,17 @@ module dce_control #(
         nx_out_info <= go_next ? (output_line[0] | output_line[1]) : '0;
         nx_next_info <= go_next ? (next_line[0] | next_line[1]) : '0;
         nx_prefetch_info <= go_next ? (prefetch[0] | prefetch[1]) : '0;
-        if (go_next && prefetch[0].valid) begin
-          nx_prefetch_phase <= phase[0];
-        end else if (go_next && prefetch[1].valid) begin
-          nx_prefetch_phase <= phase[1];
+        if (go_next && prefetch_valid[0]) begin
+          nx_prefetch_phase <= relative_band[0][1:0];
+        end else if (go_next && prefetch_valid[1]) begin
+          nx_prefetch_phase <= relative_band[1][1:0];
         end else begin
           nx_prefetch_phase <= '0;
         end
         line_now <= period_line;
-        period_line <= period_line + 16'(go_next);
+        if (go_next) begin
+          period_line <= period_step;
+        end
       end
     end
   end
@@ -464,10 +552,14 @@ module dce_control #(
 `ifndef SYNTHESIS
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
-      assert (!(decide && moment[0].valid && moment[1].valid))
+      assert (!(decide && moment_valid[0] && moment_valid[1]))
         else $error("control: line %0d lies in two frames", period_line);
       assert (!(test_frame_start && frame[slot_t].valid))
         else $error("control: test frame started on a busy descriptor");
+      assert (!(test_frame_start && ((nx_word == 3'd7 && nx_slot >= 4'(WP - 5)) || (nx_word == 3'd0 && nx_slot <= 4'd1))))
+        else $error("control: test frame start reported in slot %0d of word %0d, too close to a decision", nx_slot, nx_word);
+      assert (!(test_frame_start && base_taken != (($signed(frame_end - period_line) > 0) ? frame_end : period_line)))
+        else $error("control: test frame base %0d, expected the larger of %0d and %0d", base_taken, frame_end, period_line);
     end
   end
 `endif

@@ -1,8 +1,8 @@
 // Line store of one die, shared by two readers and the ingest writer
 module dce_line_store (
   input  logic         clk,
-  input  logic         run,
-  input  logic         reset,
+  input  logic         rst_n,
+  input  logic         run_next,
   input  logic         scan_en,
 
   input  logic         rd0,
@@ -18,9 +18,17 @@ module dce_line_store (
   output logic [255:0] rd_data
 );
 
+  logic reset;
+  logic run;
   logic gated_clk;
   logic read;
   logic [7:0] address;
+
+  // Local copies of the reset and the stop signal
+  always_ff @(posedge clk) begin
+    reset <= ~rst_n;
+    run <= run_next;
+  end
 
   dce_clock_gate u_gate (
     .clk        (clk),
