@@ -19,7 +19,7 @@ help:
 	@echo "make sim          the testbench's runs in Verilator (LANES = 4)"
 	@echo "make sim-lanes3   the same runs at LANES = 3, outside sign-off"
 	@echo "make model-test   the reference model's own tests"
-	@echo "make signoff      the whole flow to GDS, then every sign-off check"
+	@echo "make flow-detail-place   the flow through detailed placement"
 
 # Simulation of our own, outside sign-off
 $(BUILD)/sim/lanes%/obj/Vdce_tb: $(RTL_FILES) $(BENCH_FILES) $(MODELS)

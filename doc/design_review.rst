@@ -28,7 +28,7 @@ Review of the plan
        the upper row comes from a one-line row delay, and the next band's
        upper rows are prefetched in a spare slot.
      - Bench run ``spread`` (shifts alternating between -96 and +96): exact
-       results and 64 cycles between result lines.
+       results and 64 cycles between result lines. Passes (commit 2fee200).
    * - DR2
      - Gradients halved by an arithmetic shift average -1/4 on odd
        differences, so flat noisy patches under a brightness offset solve to
@@ -36,7 +36,9 @@ Review of the plan
      - major
      - Halve toward zero.
      - Bench run ``brightness``; the vector generator asserts every solved
-       shift of that case is under half a pixel.
+       shift of that case is under half a pixel. Passes. With noise of one
+       level every gradient halves to zero, so all shifts are 0; a model with
+       floor halving clamps every patch to 96 instead (a model test).
    * - DR3
      - With no end-of-frame marker the last band of a frame is never solved
        and its lines never come out.
@@ -44,7 +46,7 @@ Review of the plan
      - ``tuser[1]`` marks the last beat of a frame; the engine runs void
        periods after it until the frame is out; line numbers run on.
      - Bench runs ``idle`` (one frame, then idle inputs) and ``workload``
-       (three back-to-back frames).
+       (three back-to-back frames). Both pass.
    * - DR4
      - Coarse offsets of -8 lines read the previous frame's lines or overrun
        the store; an unshifted newest line breaks ``gy`` at ``dx = +8``.
@@ -52,34 +54,36 @@ Review of the plan
      - ``dy`` limited to -4 to +4; alignment on the write side with edge
        clamping; lines outside the frame are clamped, not stored.
      - Bench run ``offsets`` (offsets at both limits and signs across frame
-       boundaries).
+       boundaries). Passes.
    * - DR5
      - RVT-first synthesis with the stock adder map leaves 8x8 multipliers
        160 ps short; repairing it with SLVT breaks the 25% cap.
      - major
      - LVT first without the stock adder map, RVT allowed, RVT brought to 35%
        by a recovery stage after closure.
-     - Threshold-voltage mix after every stage; placed timing at SS.
+     - Threshold-voltage mix after every stage; placed timing at SS. Run3:
+       0.03% SLVT and -3.9 ps at SS after detailed placement.
    * - DR6
      - The size table left out window storage and about 5,200 hold buffers at
        the SRAM inputs.
      - major
      - Size restated as placed cells; ``LANES`` chosen among 3 and 4.
-     - Cell count per unit at the first synthesis and placed cells.
+     - Cell count per unit at the first synthesis and placed cells: 112,100
+       synthesized and 111,587 placed (run3), still twice the plan; open.
    * - DR7
      - The later lane group of each test read reaches the output register one
        cycle later than the table showed.
      - minor
      - Text corrected; the RTL asserts the later group's depth.
      - Assertions in the arbitration and the result buffer, checked in every
-       bench run.
+       bench run. Pass; the later group needs 11 cycles.
    * - DR8
      - At ``LANES = 6`` each line's last beat carries two empty lanes that the
        port cannot mark.
      - minor
      - The output is always four pixels a beat; an output gearbox packs other
        lane counts.
-     - Make target ``sim-lanes3``.
+     - Make target ``sim-lanes3``. Passes all ten runs.
 
 Review of the specification
 ---------------------------
@@ -106,6 +110,7 @@ review of the plan.
        16 reads a line, so the worst case is 8 of 8 slots with a prefetch due
        and 7 of 8 without.
      - Bench runs ``spread`` and ``workload``: 64 cycles between result lines.
+       Both pass.
    * - DR10
      - The resampler picks two patches' rows out of sixteen with a per-word
        address, a 544-bit 8-to-1 multiplexer per reference in the window-mux
@@ -113,7 +118,7 @@ review of the plan.
      - major
      - The row store is a delay line of eight word-period stages, so the pair
        in use is always in the same register.
-     - Placed timing at SS.
+     - Placed timing at SS: the row fetchers and resamplers meet it in run3.
    * - DR11
      - A reference taken before its frame's configuration beat is aligned with
        the old offsets (a leading reference skips lines of the next frame
@@ -123,6 +128,7 @@ review of the plan.
        taken its first beat of the same frame; the shadow configuration is
        applied then.
      - Bench runs ``config`` and ``offsets`` (offsets change at every frame).
+       Both pass.
    * - DR12
      - Frames of a length that is not a multiple of 16 lines mix two frames in
        one band, and a short band lets a new band overwrite sums before they
@@ -130,14 +136,15 @@ review of the plan.
      - major
      - Bands restart at every frame start, and the specification requires
        ``H`` to be a multiple of 16 and at least 32.
-     - Bench run ``config`` (frames of 32, 48 and 32 lines).
+     - Bench runs ``config`` (frames of 32, 48 and 32 lines) and ``bubbles``
+       (288 and 32 lines). Both pass.
    * - DR13
      - The rule that picks ``LANES`` by cell count selects 3, which gives the
        chip 54 instead of 72 Gpixel/s, and no sign-off bar catches it.
      - major
      - ``LANES = 4`` is fixed for the hardened block; 3 is a simulated setting
        only.
-     - Workload figure ``px_per_cycle`` of 4.
+     - Workload figure ``px_per_cycle``: 4.0.
    * - DR14
      - When ``m_res_tready`` falls, about ten beats are in flight, a same-cycle
        stop across 400 um is not possible, and the moments would run past the
@@ -145,7 +152,9 @@ review of the plan.
      - major
      - An eight-beat result buffer at the south edge and a registered stop
        signal that gates the clock of the whole engine.
-     - Bench run ``backpressure``.
+     - Bench run ``backpressure`` passes. An unbounded proof of the buffer
+       and its stop loop, run once with a harness that is not in the
+       repository, showed at most seven beats held.
    * - DR15
      - Outputs held low by ``rst_n`` through logic make paths from the
        ``rst_n`` pin to the output pins, which the port budgets leave 106 ps
@@ -155,11 +164,12 @@ review of the plan.
      - Every ``s_*_tready`` and ``m_res_tvalid`` is a register output that
        falls at the first edge at which ``rst_n`` is sampled low; a beat offered
        in that cycle belongs to the stream that the reset cuts.
-     - Bench run ``reset``; port timing after placement.
+     - Bench run ``reset`` passes; the port paths meet timing in run3.
    * - DR16
      - At ``LANES = 3`` a 32-pixel word takes 10.67 cycles, which no fixed slot
        program can follow.
      - minor
      - Word periods of ``max(8, ceil(32 / LANES))`` cycles, so ``LANES = 3``
        runs at 32/33 of a pixel per lane per cycle.
-     - Make target ``sim-lanes3`` (figure recorded, below 0.99 by design).
+     - Make target ``sim-lanes3``: 2.91 pixels a cycle, 0.97 a lane, below
+       0.99 by design.

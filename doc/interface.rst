@@ -115,8 +115,8 @@ flag. ``tlast`` is set on beat 63 of every line, ``tuser[0]`` on beat 0 of line
 With every input always valid and the output always ready, a line leaves in 64
 consecutive cycles and line ``y`` of a frame starts a fixed time after the same
 line of the test stream was taken. ``m_res_tready`` may fall at any time. The
-engine then stops as a whole within two cycles and holds up to eight beats in
-its result buffer, so no beat is lost and ``m_res_tdata`` stays stable while
+engine then stops as a whole within three cycles and holds up to seven beats
+in its result buffer, so no beat is lost and ``m_res_tdata`` stays stable while
 ``m_res_tvalid`` is high and ``m_res_tready`` is low.
 
 Configuration

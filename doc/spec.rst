@@ -433,21 +433,61 @@ resampled pixels, takes the median, the difference and the flags, and packs the
 results into four-pixel beats. The beats go to the result buffer at the south
 edge.
 
-The result buffer holds eight beats. When fewer than four places are free it
-clears the stop signal ``run``; ``run`` is registered once at the buffer and
-once in the control, and it enables every clock gate of the engine. The whole
-engine, line stores and ingest included, then stands still, and ``s_*_tready``
-is low. The buffer and the reset register run on the free clock.
+The result buffer is a port register, a prefetch register and six places,
+eight beats in all. ``m_res_tready`` drives only the load enables of the port
+and prefetch registers and the pointers. The buffer's ``room`` flag is low when
+its count plus this cycle's push is five or more; ``room`` passes two more
+registers in the control (``run_next``, then ``run``), so the engine stops
+three edges after the buffer fills up, and at most seven beats are ever held (an
+unbounded proof of the buffer and its stop loop showed it once; its harness is
+not in the repository). ``run`` enables every clock
+gate of the engine. The whole engine, line stores and ingest included, then
+stands still, and ``s_*_tready`` is low. A beat pushed into an empty buffer is
+in the ``m_res_*`` registers one cycle later, which the latency budget counts.
 
 Reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is registered once in the control and fanned out as the reset of all
-control state. Datapath registers have no reset. Every register outside the
-result buffer runs on a clock gated by ``run``; the gate is held open during
-reset. Register banks that are idle most of the time (the row delay and
-prefetch stages, the solver, the moment sums between patches) have gates of
-their own. Every gate's test enable is ``scan_en``.
+``rst_n`` is registered in the control and fanned out as the reset of all
+control state; each ingest, line store and the result buffer register it once
+more for themselves, so that their ports need no wire from the north pin.
+``m_res_tvalid`` and every ``s_*_tready`` sample ``rst_n`` directly, so they
+fall at the first edge at which it is sampled low. After reset the test stream
+is first taken three edges after ``rst_n`` is sampled high, and a reference
+stream four edges after the test stream's first beat of the frame. Datapath
+registers have no reset. Every register outside the result buffer and the reset
+and stop registers runs on a clock gated by ``run``; the gate is held open
+during reset. Register banks that are idle most of the time (the row delay and
+prefetch stages, the shift table, the solver's operand registers, the moment
+sums between patches) have gates of their own. Every gate's test enable is
+``scan_en``.
+
+Size and floorplan
+------------------
+
+The first synthesis of the whole design came to about 112,000 cells, 2.2 times
+the plan's 50,000. Of these about 28,000 are scan flops: the row delay and
+prefetch stages (about 11,000), the moment units' word buffers and pair sums
+(about 6,500), the solvers' shift tables and operands, and the pipelines. The
+moment units (17,000 cells each) and the row fetchers (10,700 each) are the
+largest units. ``LANES = 3`` would not make the block smaller, because the
+moment units grow when three does not divide 16, so ``LANES`` stays at 4.
+
+The outline follows from 53% starting utilization: 19,075 um2 of synthesized
+cells and 9,935 um2 of macros give a core of 104.65 x 523.26 um (5.0:1) and a
+die of 108.97 x 527.58 um with a margin of 2.16 um (run3). The outline is not
+frozen yet. The four macros (33.25 um wide, 84.0 um and 46.8 um tall) stand in
+one column on the west edge, mirrored so that their pins face east, in the
+order reference A, test die, reference B and sum store from north to south.
+Each sits in a band of the column sized by the area of the units that use it:
+the three ingests (beside their pins), moments A, row fetch A and half the
+resamplers with store A; the control and the arbitration with the test store;
+moments B, row fetch B and the other half of the resamplers with store B; the
+solvers, the sum store's logic and the result buffer with the sum store, which
+is nearest the south edge where the results leave. Pins of the three input
+streams, scan, clock and reset are on the north edge and the result stream on
+the south edge, on M5 and M7. The power grid adds straps on M7, M8 and M9 to
+the kit's rails, and the top level feeds it on M8 and M9.
 
 Clocks and modes
 ----------------

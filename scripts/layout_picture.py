@@ -2,6 +2,9 @@
 
 Run as: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd out=FILE.png
 """
+import os
+import tempfile
+
 import pya
 
 COLOURS = {
@@ -32,7 +35,7 @@ with open(boxes) as listing:
         top.shapes(layers[unit]).insert(box)
 
 
-scratch = out + ".oas"
+scratch = os.path.join(tempfile.mkdtemp(), "boxes.oas")
 layout.write(scratch)
 view = pya.LayoutView()
 view.load_layout(scratch, False)

@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold are at the slow (SS)
+and fast (FF) corners with 5% OCV and the clock still ideal; no run has
+reached the clock tree or routing, so overflow and DRC counts are not
+available yet. Cell counts include the scan ties, taps and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS SS (ps)
+     - TNS SS (ns)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um2)
+     - Record
+   * - trial
+     - ec696ac
+     - floorplan (ideal wires)
+     - -592.5
+     - -412.3
+     - 9.3 / -17.0
+     - not routed
+     - not routed
+     - 124,521
+     - 55,839
+     - `First synthesis`_
+   * - run1
+     - b1ee67c
+     - detailed placement
+     - -163.4
+     - -35.8
+     - 23.0 / -13.9
+     - not routed
+     - not routed
+     - 133,112
+     - 56,929
+     - `run1-first-placement.rst <run1-first-placement.rst>`_
+   * - run2
+     - e0433c1
+     - detailed placement
+     - -165.9
+     - -46.5
+     - 27.2 / -14.2
+     - not routed
+     - not routed
+     - 112,052
+     - 54,309
+     - `run2-spread-column.rst <run2-spread-column.rst>`_
+   * - run3
+     - 2fee200
+     - detailed placement
+     - -3.9
+     - -0.013
+     - 26.8 / -14.1
+     - not routed
+     - not routed
+     - 111,587
+     - 54,760
+     - `run3-package-timing.rst <run3-package-timing.rst>`_
+
+First synthesis
+---------------
+
+The first synthesis of the whole design (commit ec696ac, the ABC script of
+the time) gave 124,521 cells, of which 27,154 scan flops, 15,651 ``BUFx2`` and
+9,983 inverters, against a plan of about 50,000. At the floorplan the worst path
+was the solver's 48-bit product add at -592.5 ps, with the control at -460.8 and
+the ingests at -405.6. That run decided the ABC delay script, the timing passes
+of all three RTL packages, and the removal of double inverters that the QN-only
+scan flop leaves between registers.
