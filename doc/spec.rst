@@ -470,8 +470,11 @@ the plan's 50,000. Of these about 28,000 are scan flops: the row delay and
 prefetch stages (about 11,000), the moment units' word buffers and pair sums
 (about 6,500), the solvers' shift tables and operands, and the pipelines. The
 moment units (17,000 cells each) and the row fetchers (10,700 each) are the
-largest units. ``LANES = 3`` would not make the block smaller, because the
-moment units grow when three does not divide 16, so ``LANES`` stays at 4.
+largest units. ``LANES = 3`` does not make the block smaller, because the
+moment units grow when three does not divide 16: with the flow's synthesis
+script on commit 2fee200, 114,184 cells at three lanes against 112,675 at four
+(both counted before flattening). ``LANES`` stays at 4, which is also the only
+setting that gives the chip its 72 Gpixel/s.
 
 The outline follows from 53% starting utilization: 19,075 um2 of synthesized
 cells and 9,935 um2 of macros give a core of 104.65 x 523.26 um (5.0:1) and a

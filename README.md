@@ -42,7 +42,7 @@ the flow run `run3` recorded in [runs/](runs/runs.rst).
 | SLVT share | at most 25% of cells at every step | 0% after synthesis, 0.03% (31 cells) after placement | `scripts/vt_mix.tcl`, run3 | met so far |
 | RVT share at hand-off | at least 35% | 52.0% after placement; no recovery stage yet | run3 | open (no hand-off database) |
 | Static IR drop | at most 3% per rail | not measured | | open |
-| Size | about 50,000 cells | 112,100 synthesized, 111,587 placed | run3 | open: 2.2 times the plan |
+| Size | about 50,000 cells | 112,100 synthesized, 111,587 placed (at three lanes 114,184 before flattening, so four lanes stay) | run3 | open: 2.2 times the plan |
 | Outline | 5:1, 53% starting utilization | core 104.65 x 523.26 um (5.0:1), die 108.97 x 527.58 um, 53.0% at the floorplan | run3, `scripts/check_floorplan.tcl` | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | passed | sign-off function checks | met |
 
