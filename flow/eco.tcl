@@ -151,17 +151,34 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  set pins [concat [regexp -all -inline {Pin (\S+) does not have access point} $log] \
+    [regexp -all -inline {No access point for (\S+) \(} $log]]
   if {![llength $pins]} {
     utl::error FLW 71 "detailed_route failed: $message"
   }
   foreach {match pin} $pins {
-    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 73 "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     puts "wires of [$net getName] removed for $pin"
+  }
+
+  # A third miss takes every signal wire, and the router starts from the
+  # guides alone.
+  if {$attempt == 2} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "every signal wire removed"
   }
 }
 if {$failed} {
