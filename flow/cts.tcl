@@ -28,7 +28,10 @@ proc gate_sinks {gate} {
   set sinks {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm getInst] ne $gate} {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       lappend sinks [list $iterm $x $y]
     }
   }
@@ -98,7 +101,10 @@ puts "$merged nested clock gates moved to the free clock"
 # $gate_fanout sinks within $gate_span_um of half perimeter, grouped by place,
 # so that the clones stand at the leaves of one balanced tree. In run4 the
 # groups had no span limit, and an ICGx2 with scattered sinks gave clock
-# slews of up to 275 ps at TT against the limit of 60.
+# slews of up to 275 ps at TT against the limit of 60. Every gate then moves
+# to the middle of its sinks' pins, the SRAM gates to the macro's clock pin:
+# left where placement put them, single groups stood up to 35 um from their
+# registers and the SRAM gates up to 138 um from the macro (run5 trial).
 set gate_fanout 16
 set gate_span_um 30
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
@@ -116,7 +122,6 @@ foreach gate $gates {
   $gate swapMaster $gate_master
   set span [expr {round($gate_span_um * [$block getDbUnitsPerMicron])}]
   set groups [split_groups $sinks $gate_fanout $span]
-  if {[llength $groups] == 1} continue
   set output [[$gate findITerm GCLK] getNet]
   set index 0
   foreach group $groups {
