@@ -7,7 +7,7 @@ PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := tb/dce_tb.sv
 MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
-TESTS := workload config edges spread brightness idle offsets bubbles backpressure reset
+TESTS := workload config edges spread brightness idle offsets bubbles backpressure reset lagging long
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Irtl -Itb --top-module dce_tb -j $(THREADS)
 
@@ -54,6 +54,8 @@ vectors-check:
 # Sign-off
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff-early: $(BUILD)/flow/global_place/dce.odb
 	$(SIGNOFF) run signoff/dce.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce-early
@@ -70,7 +72,7 @@ OWN_CHECKS := flow-check-final flow-vt-mix scan-shift four-state latency-count
 .PHONY: own-checks flow-check-final
 signoff: flow-final
 	@status=0; \
-	$(SIGNOFF) run signoff/dce.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce || status=1; \
+	$(SIGNOFF) run signoff/dce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

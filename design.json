@@ -55,7 +55,9 @@
       "+test=offsets",
       "+test=bubbles",
       "+test=backpressure",
-      "+test=reset"
+      "+test=reset",
+      "+test=lagging",
+      "+test=long"
     ]
   },
   "spec": "doc/spec.rst",

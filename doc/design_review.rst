@@ -83,7 +83,7 @@ Review of the plan
      - minor
      - The output is always four pixels a beat; an output gearbox packs other
        lane counts.
-     - Make target ``sim-lanes3``. Passes all ten runs.
+     - Make target ``sim-lanes3``. Passes all twelve runs.
 
 Review of the specification
 ---------------------------

@@ -496,6 +496,19 @@ def case_bubbles(random):
     return frames
 
 
+def case_lagging(random):
+    # Reference B leads in the first two frames, one in each frame descriptor, so its room
+    # is clamped at the bottom of each while the engine waits for its next frame's lines
+    offsets = [((2, 3), (-3, 4)), ((-1, 4), (5, 3)), ((4, -2), (-6, -3))]
+    frames = []
+    for (dx_a, dy_a), (dx_b, dy_b) in offsets:
+        config = Config(dx_a=dx_a, dy_a=dy_a, dx_b=dx_b, dy_b=dy_b, bright=40, dark=40)
+        plan = textured_frame(random, 32, config)
+        plan.words_before.append(config.to_word())
+        frames.append(plan)
+    return frames
+
+
 def two_workload_frames(config):
     def case(random):
         frames = [textured_frame(random, 32, config) for index in range(2)]
@@ -516,6 +529,7 @@ CASE_TABLE = {
     "backpressure": (109, two_workload_frames(Config(dx_a=-4, dy_a=0, dx_b=5, dy_b=2, bright=40, dark=40)), None),
     "reset_before": (110, two_workload_frames(Config(dx_a=6, dy_a=-1, dx_b=-1, dy_b=4, bright=40, dark=40)), None),
     "reset_after": (111, two_workload_frames(Config(dx_a=-7, dy_a=2, dx_b=3, dy_b=-3, bright=30, dark=50)), None),
+    "lagging": (112, case_lagging, None),
 }
 
 

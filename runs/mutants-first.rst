@@ -123,13 +123,13 @@ The other survivors
    * - Entry 25 of solver B written in every cycle it is pointed at (first run 5, now 7)
      - Proved equal in every entry that the row fetch can read, ``tests/proofs/entry_write``
    * - Product-valid flag of a moment unit is 1 during reset (first run 20)
-     - Argued below, not proved
+     - Argued below, later proved by induction, ``tests/proofs/product_valid``
    * - Request flag of a row fetch is 1 during reset (first run 28)
      - Argued below, not proved
    * - Frame end bit 13 stuck at 0 (now 5)
-     - Not reached by any run of the bench
+     - Not reached by any run of the bench at first, later caught by the run ``long``
    * - Room of reference B at a frame's bottom (now 28)
-     - Changes timing only, not caught
+     - Thought to change timing only at first, later caught by the run ``lagging``
 
 Both proofs compare a ``dce_solver`` with a copy that carries the mutant, made
 from the RTL by ``tests/proofs/mutate.py``, which fails unless the changed line
@@ -185,3 +185,122 @@ for one or two periods at the bottom of a frame with ``dy_b`` of 3 or 4. With
 every input valid the original ingest is held at that same room limit, and no
 run changed its timing. Only a reference B that lags would see an extra
 waiting period, and the specification fixes no timing for input bubbles.
+
+Long and lagging runs
+---------------------
+
+Run: ``signoff run signoff/dce.toml --only bench,coverage,mutants -j 4``, once
+with the bench as committed and once with the two runs below added. The RTL is
+that of d1280dc in both, and the first run drew the same survivors as above
+(5, 6, 7 and 28).
+
+Survivor 5 needs a frame that ends at line coordinate 8,192 or above. The new
+run ``long`` replays the ``workload`` case 88 times, 8,448 lines at full rate,
+and checks the line spacing as ``workload`` does. It takes 7 s in Verilator.
+With the mutant, the frame after coordinate 8,192 starts too early, on a base
+inside the frame before it:
+
+::
+
+    cycle 525205: mismatch in workload, result line 8176 (frame 255, line 16), beat 1:
+      expected user 0 last 0 data 0180301005, got user 0 last 0 data 0080200402, ...
+    523271 of 540672 results
+    BENCH FAIL: 8 errors
+
+Survivor 28 never writes entry 0 of reference B's clamped room, so a frame in
+the first descriptor keeps the register's start value (all ones in the mutant
+runs) as its room while the clamp acts. With ``dy_b`` of 3 or 4 that is the last
+one or two output lines of the frame. The room that the specification gives
+there still holds the line that the next moment pair needs. Our note above
+missed that when reference B lags, the engine waits in that period for the
+line, and with the mutant's room it waits for ever. No run had reference B
+behind at that point of a frame with such an offset.
+
+The new run ``lagging`` streams a new case of three frames of 32 lines, with
+``dy_b`` of 4 and 3 in the two descriptors and -3 in the third frame. Reference
+B pauses for 40 cycles after every line, which makes it slower than the 64-cycle
+period, so every line pair waits for it. The mutant stops the engine at the
+bottom of the first frame, and the watchdog ends the run:
+
+::
+
+    cycle 7211: no beat moved on any port for 2560 cycles, 1984 of 6144 result beats seen
+    BENCH FAIL: 1 errors
+
+Our first version of this run slowed both references, and the mutant survived
+it (a full mutant check, and the mutant's bench run again by hand). A copy of the
+control that keeps entry 0 at all ones and prints the room showed why.
+Reference A was the slower one at the end of the first frame, so reference B
+had already written up to its room when the clamp began. The current version
+stops both that copy and the mutant. Reference A's clamp is still only run with
+reference A at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Bench runs
+     - 10
+     - 12
+   * - Lines covered
+     - 99.64 %
+     - 99.64 %
+   * - Branches covered
+     - 99.46 %
+     - 99.46 %
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Bench, coverage and mutant checks
+     - 39 s, 43 s and 376 s
+     - 46 s, 60 s and 462 s
+
+Both runs pass on the design at four lanes (``make sim``, 12 passed) and at
+three (``make sim-lanes3``, 12 passed). The twelve runs take about 9 s of
+processor time together at four lanes. Survivors 6 and 7 remain, and the two
+proofs above cover them.
+
+Product-valid proof
+~~~~~~~~~~~~~~~~~~~
+
+``tests/proofs/product_valid`` compares a moment unit with a copy whose
+product-valid flag is set in reset, made by ``mutate.py`` as before, and asserts
+every output equal in every cycle. The harness drives the slot, the word period
+and the period start as the control's counter does, and registers go and the
+moment line only at the end of a period. The line's fields and the read data
+are free inputs. We gave the induction these lemmas:
+
+* The harness counts the periods with reads since reset, up to two, and keeps
+  the previous period's flag. From those and the counter follow the place and
+  the line of every unit in the issue, queue, pick, gradient and product stages.
+* The mutant's flag differs from the original's only after a reset edge.
+* Each pair sum may differ from reset until the first unit restarts it, which
+  is at slot 3 of word period 2 of the first period with reads for the even
+  sum, and at slot 7 for the odd one. No hand-over comes before that.
+* Every other register is equal in both copies.
+
+``make proofs`` proves it by k-induction at depth 4 in 6 min 17 s, and all
+three proofs take 9 min 23 s with two solver processes. The cover shows the mutant's even pair sum taking another value at step 3 after
+reset. ``make product_valid-fails`` runs a bounded check of the same miter
+against a unit whose flag stays set, and it fails at step 5 in 9 s. The proof
+uses the unit of reference A. Reference B's unit differs only in the line
+limits that it takes from the line info, which the harness leaves free.
+
+The row fetch's request flag was not attempted. Its read request is itself an
+output and differs in reset and in the cycle after it, so a miter of the unit
+alone cannot show equal outputs. A proof would need the line store and its
+write grant, and either the control's band schedule up to the first output line
+25 running periods after reset (about 1,700 cycles) or invariants of the
+control's frame and band state. We did not expect either to finish within
+15 minutes, so the argument above stands.
+
+Not run: gatesim and the rest of sign-off, ``make ci`` and the model's pytest
+suite (pytest is not installed on this machine). We compared the new case with
+the model directly and ran ``make vectors-check``. The cost of ``long`` at gate
+level is not measured. It repeats about 540,000 cycles from every start on both
+netlists.

@@ -6,9 +6,12 @@ PYTHON ?= python3
 SOLVER_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_product_tree.sv rtl/dce_divider.sv rtl/dce_solver.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv tests/proofs/formal_top.sv
 
-.PHONY: proofs quotient_start entry_write
+MOMENTS_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_product_tree.sv rtl/dce_moments.sv \
+	tb/models/ICGx1_ASAP7_75t_R.sv
 
-proofs: quotient_start entry_write
+.PHONY: proofs quotient_start entry_write product_valid product_valid-fails
+
+proofs: quotient_start entry_write product_valid
 
 quotient_start:
 	rm -rf $(PROOF_BUILD)/$@
@@ -31,3 +34,26 @@ entry_write:
 		--replace "      .enable     (run & phase[LAST_PHASE] & ({bank_out, patch_out} == 5'(entry)))," \
 		          "      .enable     (run & (phase[LAST_PHASE] | (entry == 25)) & ({bank_out, patch_out} == 5'(entry))),"
 	cd $(PROOF_BUILD)/$@ && sby -f -j $(PROOF_JOBS) $@.sby
+
+product_valid:
+	rm -rf $(PROOF_BUILD)/$@
+	mkdir -p $(PROOF_BUILD)/$@
+	cp $(MOMENTS_RTL) tests/proofs/$@/* $(PROOF_BUILD)/$@/
+	$(PYTHON) tests/proofs/mutate.py rtl/dce_moments.sv $(PROOF_BUILD)/$@/dce_moments_mutant.sv \
+		--replace "module dce_moments #(" "module dce_moments_mutant #(" \
+		--replace "      multiplied <= 1'b0;" "      multiplied <= 1'b1;"
+	cd $(PROOF_BUILD)/$@ && sby -f -j $(PROOF_JOBS) $@.sby
+
+# A bounded run of the same miter against a unit whose product-valid flag
+# stays set must fail.
+product_valid-fails:
+	rm -rf $(PROOF_BUILD)/$@
+	mkdir -p $(PROOF_BUILD)/$@
+	cp $(MOMENTS_RTL) tests/proofs/product_valid/* $(PROOF_BUILD)/$@/
+	$(PYTHON) tests/proofs/mutate.py rtl/dce_moments.sv $(PROOF_BUILD)/$@/dce_moments_mutant.sv \
+		--replace "module dce_moments #(" "module dce_moments_mutant #(" \
+		--replace "      multiplied <= 1'b0;" "      multiplied <= 1'b1;" \
+		--replace "      multiplied <= graded;" "      multiplied <= 1'b1;"
+	cd $(PROOF_BUILD)/$@ && ! sby -f product_valid.sby bmc >proof.log 2>&1
+	grep "Assert failed" $(PROOF_BUILD)/$@/proof.log
+	@echo "product_valid failed on the unit whose product-valid flag stays set, as it must"

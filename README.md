@@ -55,7 +55,7 @@ fault.
 | Routing, DRC, LVS | signals on M1 to M7, no violation | 0 router violations; 0 deck violations on 117 sampled windows; LVS traced to the cells' pins | sign-off, run4 | met |
 | Scan | 16 chains within one flop | 16 chains of 1,746 to 1,747 flops; shift simulation through all of them passes on the final netlist | `make scan-shift`, run4 | met |
 | Four-state reset | no control output unknown after reset | passes on the final netlist | `make four-state`, run4 | met |
-| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.64% lines, 99.46% branches; 26 of 30 and 20 of 20 | sign-off | met |
+| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.64% lines, 99.46% branches; 28 of 30 and 20 of 20 | sign-off `coverage`, `mutants` with the twelve bench runs ([runs/mutants-first.rst](runs/mutants-first.rst)) | met |
 
 ### RTL freeze
 
@@ -72,7 +72,7 @@ been made: d1280dc, from run4's gate-level runs.
 | `signoff` (the machine's sign-off command, needed by the project) | the project's sign-off; only `SIGNOFF PASS` is signed off |
 | Verilator 5 | testbench runs (`make sim`) |
 | Icarus Verilog 13 | the four-state reset run and the scan shift run on netlists |
-| Yosys with `read_slang`, SymbiYosys | synthesis; the proofs of two surviving mutants (`make proofs`) |
+| Yosys with `read_slang`, SymbiYosys | synthesis; the proofs of three surviving mutants (`make proofs`) |
 | OpenROAD | floorplan, power grid, placement, scan stitching, clock tree, routing, extraction |
 | KLayout (Python module) | the GDS stream and the layout pictures |
 | Python 3 with NumPy, pytest | reference model and vectors, the own netlist checks |
@@ -103,7 +103,7 @@ hours at 8 threads (detailed routing 84 minutes, about 45 GB of memory), and
 the sign-off run 28 minutes on 10 cores. The scan shift run takes about 15
 minutes in Icarus.
 
-Other targets: `make sim` (the ten testbench runs at four lanes),
+Other targets: `make sim` (the twelve testbench runs at four lanes),
 `make sim-lanes3` (the same at three lanes, outside sign-off; 2.91 pixels a
 cycle, 32/33 of a pixel per lane per cycle by design), `make model-test`,
 `make proofs`, `make flow-STAGE` for each stage (`synth`, `floorplan`, `pdn`,
@@ -144,12 +144,14 @@ present and runs `make ci`. It passed on commit bcf1355 in a fresh clone with an
 - The flow frees `scan_en` for repair and gives its paths a 7/6-cycle
   multicycle; the reason is written in `flow/common.tcl`, with no proof. The
   sign-off SDC holds `scan_en` in each mode and has no such exception.
-- Two of four surviving mutants are proved to change nothing the engine reads
-  (`make proofs`); the proofs assume a patch spacing and a read window that
-  follow from the specification's band timing but are not proved. The other
-  two (a frame-end bit that only a frame of 8,192 lines sets, and a room limit
-  of reference B that changes timing only) are argued in
-  [runs/mutants-first.rst](runs/mutants-first.rst), not tested.
+- The two surviving mutants of the current draw are proved to change nothing
+  the engine reads (`make proofs`); the proofs assume a patch spacing and a
+  read window that follow from the specification's band timing but are not
+  proved. A third proof settles a reset-cycle survivor of the first draw in a
+  moment unit. The other one of that draw, a row fetch's read request in reset,
+  is argued in [runs/mutants-first.rst](runs/mutants-first.rst), not proved.
+- The bench run `long` (8,448 lines, 7 s in Verilator) has not yet run at gate
+  level, where it repeats about 540,000 cycles from every start.
 - The result buffer's unbounded proof was run once outside the repository.
 - The SRAMs have no layout in the kit: DRC and LVS take them as their LEF pins,
   and power and IR count them at the configured 6 and 2 mW.
@@ -169,8 +171,8 @@ present and runs `make ci`. It passed on commit bcf1355 in a fresh clone with an
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and the behavioural models of the macros and the clock gate |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/cases/` | generated vectors, one folder per testbench run, and the scripts that break copies for the checks' must-fail targets |
-| `tests/proofs/` | proofs that two surviving mutants change nothing the engine reads |
+| `tests/cases/` | generated vectors, one folder per case (the run `long` replays `workload`), and the scripts that break copies for the checks' must-fail targets |
+| `tests/proofs/` | proofs that three surviving mutants change nothing the engine reads |
 | `flow/` | constraints by mode and one Tcl script per stage |
 | `scripts/` | the floorplan check, the threshold-voltage report, the GDS stream, the layout pictures and the own netlist checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
