@@ -44,9 +44,13 @@ proc hold_misses {} {
 # delay cells at its pin, long enough at both corners, where the endpoint's
 # setup slack at SS can pay for it; the others are listed. The cells are made
 # in the database and legalized once at the end, because insert_buffer
-# legalized after each of the first cells that it placed here.
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-set delay_ps {SS 60 FF 30}
+# legalized after each of the first cells that it placed here. A miss of a
+# few picoseconds on a path with less setup slack than one delay cell costs
+# gets a small buffer instead (run5: 11 port registers of an ingest, -4.7 ps
+# at FF with 42 to 47 ps of setup slack).
+set delay_cells [list \
+  [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] {SS 60 FF 30} \
+  [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] {SS 30 FF 10}]
 set margin_ps 5
 remove_fillers
 global_route -start_incremental
@@ -66,15 +70,24 @@ for {set round 0} {$round < 3} {incr round} {
   if {![dict size $misses]} break
   puts "round $round: [dict size $misses] hold endpoints"
   dict for {name corners} $misses {
-    set pin [get_pins $name]
-    set count 1
-    set needed 0
-    dict for {corner slack} $corners {
-      set count [expr {max($count, int(ceil((-$slack + $margin_ps) / [dict get $delay_ps $corner])))}]
-      set needed [expr {max($needed, -$slack + $margin_ps)}]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      dict set unfixed $name $corners
+      continue
     }
     set setup [get_property $pin slack_max]
-    if {$setup ne "INF" && $setup < [dict get $delay_ps SS] * $count + $margin_ps} {
+    set delay_master NULL
+    foreach {master delay_ps} $delay_cells {
+      set count 1
+      dict for {corner slack} $corners {
+        set count [expr {max($count, int(ceil((-$slack + $margin_ps) / [dict get $delay_ps $corner])))}]
+      }
+      if {$setup eq "INF" || $setup >= [dict get $delay_ps SS] * $count + $margin_ps} {
+        set delay_master $master
+        break
+      }
+    }
+    if {$delay_master eq "NULL"} {
       dict set unfixed $name $corners
       continue
     }
