@@ -91,8 +91,11 @@ for {set round 0} {$round < 3} {incr round} {
       dict set unfixed $name $corners
       continue
     }
+    # The chain stands at the pin itself: an SRAM's origin lies up to 84 um
+    # from its data pins, and chains placed there cost 340 ps of setup (run5).
     set iterm [sta::sta_to_db_pin $pin]
-    set location [[$iterm getInst] getLocation]
+    lassign [$iterm getAvgXY] found x y
+    set location [expr {$found ? [list $x $y] : [[$iterm getInst] getLocation]}]
     for {set step 0} {$step < $count} {incr step} {
       set source [$iterm getNet]
       set cell [odb::dbInst_create $block $delay_master eco_hold_$index]
