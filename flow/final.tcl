@@ -13,7 +13,11 @@ set block [ord::get_db_block]
 set in [open $build/vt_recovery/swaps.txt]
 set swaps 0
 while {[gets $in line] >= 0} {
-  lassign $line name master
+  # Tie cells from the scan stage carry escaped brackets in their names, which
+  # list parsing would strip.
+  set gap [string last " " $line]
+  set name [string range $line 0 [expr {$gap - 1}]]
+  set master [string range $line [expr {$gap + 1}] end]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 51 "no instance $name"
