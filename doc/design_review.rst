@@ -166,8 +166,10 @@ review of the plan.
        in that cycle belongs to the stream that the reset cuts.
      - Bench run ``reset`` passes; the port paths meet timing in run3. The
        gate-level runs of run4 failed from a random power-up state, in which
-       the ingest's clock gate was shut at the first edge with ``rst_n`` low;
-       the gate opens on ``rst_n`` since d1280dc, not yet run at gate level.
+       the ingest's clock gate was shut at the first edge with ``rst_n`` low.
+       The gate opens on ``rst_n`` since d1280dc: the gate-level runs of the
+       synthesized netlist of run5 pass from every start (sign-off
+       ``gatesim``, twelve runs, 312 s).
    * - DR16
      - At ``LANES = 3`` a 32-pixel word takes 10.67 cycles, which no fixed slot
        program can follow.
@@ -180,8 +182,8 @@ review of the plan.
 Review of the clock tree
 ------------------------
 
-These faults were shown by the first clock trees of the full design (run4),
-each by its timing report.
+These faults were shown by the first clock trees of the full design (run4,
+and DR20 by the trial tree of run5), each by its timing report.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +206,10 @@ each by its timing report.
      - Run4 clock tree stage: 111 gates moved, 2,250 clones; setup at SS
        +3.6 ps after the stage's repair, -20.5 ps at sign-off. The sign-off
        equivalence check failed on the one moved gate in front of an SRAM,
-       which the stage now leaves in place (not yet rerun).
+       which the stage now leaves in place. Run5 clock tree stage: 110 gates
+       moved, 2,325 clones, setup at SS -26.3 ps after the stage, on the
+       enables of the ingest gates from ``rst_n`` (DR15), and -3.3 ps after
+       global route.
    * - DR18
      - The smallest gate drives an SRAM's 25 fF clock pin with a slew of
        477 ps and a delay of 209 ps at SS, so the SRAM is clocked about 300 ps
@@ -213,7 +218,19 @@ each by its timing report.
      - A gate in front of an SRAM is an ``ICGx4``.
      - Run4 clock tree stage: the SRAM inputs left the list of worst hold
        paths (worst -123 ps, on a scan input); no SRAM input is among the
-       five worst hold paths that sign-off reports at SS and FF.
+       five worst hold paths that sign-off reports at SS and FF. In run5 the
+       SRAM clock pins are at 545 to 628 ps at SS against a register median of
+       524 ps, with 76 ps of slew.
+   * - DR20
+     - A gate whose registers form one group was never moved from where
+       placement put it, up to 35 um from its registers, and each SRAM gate
+       stood up to 138 um from its macro. Register clock slews reached 89 ps
+       at SS on the placement's estimate.
+     - major
+     - Every gate and clone is placed at the middle of its sinks' clock pins,
+       an SRAM gate at the macro's clock pin.
+     - Run5 clock tree stage against its trial: register clock pins over
+       60 ps at SS fell from 512 to 9 (worst 60.3 ps).
    * - DR19
      - The scan enable reaches all 27,946 flops; the resizer made no progress
        on that net in ten minutes.

@@ -519,7 +519,8 @@ that keep every register's clock edges:
   30 um of half perimeter, grouped by place, and each clone drives its group
   directly. The gate's enable then has the full period less one gate delay,
   where a gate at the top of a deep subtree would lose that subtree's
-  insertion delay.
+  insertion delay. Every gate and clone is then placed at the middle of its
+  registers' clock pins, and an SRAM's gate at the macro's clock pin.
 
 A gate in front of an SRAM keeps its place behind the gate above it (only the
 sum store's has one), since the equivalence check compares each gate's latch. Every gate is an ``ICGx4``: the smallest

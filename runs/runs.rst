@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Setup and hold are at the slow (SS)
 and fast (FF) corners with 5% OCV, with the clock ideal up to run3 and
-propagated through the built tree in run4. Cell counts include the scan ties,
-taps and repair buffers, and leave out fillers.
+propagated through the built tree from run4, whose figures are sign-off's.
+Cell counts include the scan ties, taps and repair buffers, and leave out
+fillers.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,18 @@ taps and repair buffers, and leave out fillers.
      - 54,760
      - `run4-clock-tree.rst <run4-clock-tree.rst>`_,
        `run4-signoff.rst <run4-signoff.rst>`_
+   * - run5
+     - fcc0a61
+     - final database, GDS, whole sign-off
+     - -18.0
+     - -0.039
+     - met / met
+     - none reported
+     - 0 (router), 0 (deck, 117 windows)
+     - 128,213
+     - 54,760
+     - `run5-clock-tree.rst <run5-clock-tree.rst>`_,
+       `run5-signoff.rst <run5-signoff.rst>`_
 
 First synthesis
 ---------------

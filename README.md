@@ -8,9 +8,9 @@ pixel, its difference from the median of the three dies with a defect flag.
 Sixteen engines side by side cover a 4,096-pixel swath at 72 Gpixel/s. The
 block is built in ASAP7 at 1.125 GHz (889 ps) with four SRAM macros.
 
-<img src="runs/run4-routed.png" alt="Routed layout: power straps and signal wires on M2 to M7 over a tall block, SRAM column on the west edge" height="400">
+<img src="runs/run5-routed.png" alt="Routed layout: power straps and signal wires on M2 to M7 over a tall block, SRAM column on the west edge" height="400">
 
-*Routed layout of run4 (flow of 93bbb66), drawn from its GDS: signal wires
+*Routed layout of run5 (flow of fcc0a61), drawn from its GDS: signal wires
 on M2 to M7 and the M5 to M7 straps of the power grid. The SRAMs in the west
 column have no layout in the kit and show only their labels.*
 
@@ -21,40 +21,44 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes
-every testbench run at four and three lanes. Run4 took it from synthesis
-through scan stitching, the clock tree, routing, threshold-voltage recovery
-and a GDS, and the whole sign-off ran on that layout in both modes at every
-corner ([runs/run4-signoff.rst](runs/run4-signoff.rst)). Routing, DRC, LVS,
-the power grid, IR drop, power, crossings, constraints, coverage and mutants
-pass. Open are setup (-20.5 ps) and hold (-127.7 ps) at sign-off, the clock
-slew behind the gate clones, the slew of the tie-cell nets, the equivalence
-of one SRAM clock gate, and the gate-level runs, which found a reset fault of
-the RTL. Each stands with its figure in [signoff/pending](signoff/pending).
-The fixes for all of them are in the flow and the RTL but have not run yet;
-run5 rebuilds from synthesis. The size is open: the design is about 2.2 times
-the planned 50,000 cells.
+every testbench run at four and three lanes. Run5 rebuilt it from synthesis
+in an empty build folder through scan stitching, the clock tree, routing, the
+hold ECO, threshold-voltage recovery and a GDS, and the whole sign-off ran on
+that layout in both modes at every corner
+([runs/run5-signoff.rst](runs/run5-signoff.rst)). Function, gate-level runs,
+equivalence with the synthesized netlist and with the RTL, hold at every
+corner, clock slew, routing, DRC, LVS, the power grid, IR drop, power,
+crossings, constraints, coverage and mutants pass. Open are setup at SS
+(-18.0 ps on 10 endpoints), the port register skew of five reset registers
+(62.8 ps against 44.5 ps), and the slew of 305 pins after routing (0.402 ns
+against 0.32 ns). Each stands with its figure and cause in
+[signoff/pending](signoff/pending). The recorded run ended `SIGNOFF FAIL`
+rather than `OPEN`, because the slew miss was new and had no row in
+`signoff/pending` at the time; the row is there now, and the run has not been
+repeated. The size is open: the design is about 2.2
+times the planned 50,000 cells.
 
-The figures come from run4: the flow of commit 93bbb66 on the RTL of 2fee200,
-and its whole sign-off run (`signoff run signoff/dce.toml`, recorded in
-`runs/signoff.csv`). The RTL has changed once since, in d1280dc, for the reset
-fault.
+The figures come from run5: the flow of commit fcc0a61 on the RTL of d1280dc,
+and its whole sign-off run (`make signoff SIGNOFF_FLAGS=--record`, recorded in
+`runs/signoff.csv`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Clock | 889 ps (1.125 GHz) | setup -20.5 ps at SS (4 endpoints), +104.8 ps at TT, +153.7 ps at FF, with extracted parasitics and 5% OCV | sign-off, run4 | open |
-| Hold at SS, TT and FF | no negative slack | -127.7 ps at SS, -81.7 ps at TT, -62.0 ps at FF (1,098 endpoints), mostly scan inputs; the hold ECO's reroute stopped | sign-off, run4 | open |
-| Input / output delay | 356 / 400 ps from the mean clock arrival | in the SDC; port register skew 61.6 ps at SS against 44.5 ps | sign-off `sdc`, `clocks`, run4 | budgets met, port skew open |
-| Clock slew | 60 ps at TT | 274.5 ps on 2,111 of 27,946 register clock pins | sign-off `clocks`, run4 | open |
+| Clock | 889 ps (1.125 GHz) | setup -18.0 ps at SS (10 endpoints, input paths of reference A's ingest), met at TT and FF, with extracted parasitics and 5% OCV | sign-off, run5 | open |
+| Hold at SS, TT and FF | no negative slack | met at every corner (worst +0.35 ps), after 1,296 delay cells of the ECO | sign-off, run5 | met |
+| Input / output delay | 356 / 400 ps from the mean clock arrival | in the SDC; port register skew 62.8 ps at SS against 44.5 ps, on 5 of 865 port registers | sign-off `sdc`, `clocks`, run5 | budgets met, port skew open |
+| Clock slew | 60 ps at TT | met on every register clock pin | sign-off `clocks`, run5 | met |
+| Electrical | Liberty's slew and capacitance limits | 305 pins over the 0.32 ns slew limit at SS, worst 0.402 ns | sign-off `electrical`, run5 | open |
 | Throughput | 1 pixel per lane per cycle (0.99 at least) | 4.0 pixels a cycle at 4 lanes (4.5 Gpixel/s) | sign-off `goals`, bench run `workload` | met |
-| Latency, test-store read to output register | at most 12 cycles | 11 for the later lane group | `make latency-count` on the final netlist, RTL assertion | met |
-| Static IR drop | at most 3% per rail | 2.36% (16.5 mV) at 78.0 mW, fed at the bump points | sign-off `ir`, run4 | met |
-| SLVT share | at most 25% of cells at every step | at most 0.3% (441 cells) | `scripts/vt_mix.tcl`, every stage of run4 | met |
-| RVT share at hand-off | at least 35% | 76.6% after recovery (23,087 cells to RVT, setup and hold no worse) | run4, recovery stage | met |
-| Size | about 50,000 cells | 112,100 synthesized, 127,678 placed (fill aside) | sign-off `size`, `placement` | open: 2.2 times the plan |
+| Latency, test-store read to output register | at most 12 cycles | 11 for the later lane group | `make latency-count` on the final netlist of run5, RTL assertion | met |
+| Static IR drop | at most 3% per rail | 2.37% (16.6 mV) at 78.4 mW, fed at the bump points | sign-off `ir`, run5 | met |
+| SLVT share | at most 25% of cells at every step | at most 0.5% (649 cells, final) | `scripts/vt_mix.tcl`, every stage of run5 | met |
+| RVT share at hand-off | at least 35% | 76.0% after recovery (21,638 cells to RVT) | run5, recovery and final stages | met |
+| Size | about 50,000 cells | 111,962 synthesized, 128,213 placed (fill aside) | sign-off `size`, `placement` | open: 2.2 times the plan |
 | Outline | 5:1, 53% starting utilization | core 104.652 x 523.260 um, die 108.972 x 527.580 um | sign-off `placement`, `scripts/check_floorplan.tcl` | met, frozen |
-| Routing, DRC, LVS | signals on M1 to M7, no violation | 0 router violations; 0 deck violations on 117 sampled windows; LVS traced to the cells' pins | sign-off, run4 | met |
-| Scan | 16 chains within one flop | 16 chains of 1,746 to 1,747 flops; shift simulation through all of them passes on the final netlist | `make scan-shift`, run4 | met |
-| Four-state reset | no control output unknown after reset | passes on the final netlist | `make four-state`, run4 | met |
+| Routing, DRC, LVS | signals on M1 to M7, no violation | 0 router violations, 724,549 um of wire; 0 deck violations on 117 sampled windows; LVS traced to the cells' pins | sign-off, run5 | met |
+| Scan | 16 chains within one flop | 16 chains of 1,746 to 1,747 flops; shift simulation through all of them passes on the final netlist | `make scan-shift`, run5 | met |
+| Four-state reset | no control output unknown after reset | passes on the final netlist | `make four-state`, run5 | met |
 | Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.64% lines, 99.46% branches; 28 of 30 and 20 of 20 | sign-off `coverage`, `mutants` with the twelve bench runs ([runs/mutants-first.rst](runs/mutants-first.rst)) | met |
 
 ### RTL freeze
@@ -98,9 +102,11 @@ sign-off (`signoff run signoff/dce.toml`, both modes, every corner) and then the
 project's own checks: the floorplan check on the final database, the
 threshold-voltage mix of every stage, the scan shift through all 16 chains,
 the four-state reset run and the latency register count. Every step runs, and
-the target fails if any failed. In run4 the flow took about three and a half
-hours at 8 threads (detailed routing 84 minutes, about 45 GB of memory), and
-the sign-off run 28 minutes on 10 cores. The scan shift run takes about 15
+the target fails if any failed. `make signoff SIGNOFF_FLAGS=--record` also
+writes the run's figures to `runs/signoff.csv`. In run5 the flow took about
+four hours at 8 threads (detailed routing 88 minutes and the ECO's reroute 43,
+with about 47 GB of memory at the peak, so the machine needs swap), and the
+sign-off run 39 minutes on 13 cores. The scan shift run takes about 15
 minutes in Icarus.
 
 Other targets: `make sim` (the twelve testbench runs at four lanes),
@@ -113,30 +119,28 @@ cycle, 32/33 of a pixel per lane per cycle by design), `make model-test`,
 redone when the content of its sources changes, not their dates.
 
 CI runs `bash .ci/run`, which installs pytest, checks that the tools are
-present and runs `make ci`. It passed on commit bcf1355 in a fresh clone with an empty HOME (5 passed, 0 failed, 19 minutes).
+present and runs `make ci`. It passed on commit 5a7689b in a fresh clone with an empty HOME (5 passed, 0 failed, 19 minutes).
 
 ## Open items and known weaknesses
 
-- The open sign-off checks of run4 (slack, clocks, electrical, equiv, rtl,
-  gatesim) and their causes are in [runs/run4-signoff.rst](runs/run4-signoff.rst).
-  Their fixes (tie cells per load and input buffers in the scan stage, span-
-  limited `ICGx4` clones, the SRAM gate left in place, the ECO's reroute
-  retry, the ingest gate's reset) are committed and have not run.
-- `make signoff` has not yet run end to end from a clean checkout. Run4 was
-  built stage by stage with the same targets; after its ECO stopped, the
-  recovery and final stages were started by hand on the routed database
-  (the ECO stage's database linked to the routed one), and the own checks were
-  run one by one.
-- Hold: the hold ECO built 1,258 delay cells at 1,182 endpoints, but its
-  reroute stopped after 65 minutes (DRT-1231), so the final database has none
-  of them.
-- Size: 112,100 synthesized cells against about 50,000 planned. The row delay
+- The open sign-off checks of run5 (slack, clocks, electrical) and their
+  causes are in [runs/run5-signoff.rst](runs/run5-signoff.rst). None is fixed
+  yet: the recovery stage swaps by setup slack alone and can weaken a driver
+  past the slew limit, no stage repairs slew on routed parasitics, and the
+  ECO's hold buffers on reference A's ingest window cost more setup at
+  sign-off than the stage estimated.
+- `make signoff` ran its flow and sign-off command end to end in run5, from a
+  build folder that was empty at the start of the session but filled stage by
+  stage by earlier `make flow-*` targets. The own checks ran beside it from
+  `make own-checks`, on the same final database.
+- Size: 111,962 synthesized cells against about 50,000 planned. The row delay
   and prefetch stages, the moment units' word buffers and the scan flop's QN
   output are the main reasons (see the specification, Size and floorplan).
-  The clock tree stage added about 13,000 hold buffers.
-- Clock skew: register latencies spread over about 240 ps at SS, and scan
-  chains cross gate groups, so most hold repair is on scan inputs
-  ([runs/run4-clock-tree.rst](runs/run4-clock-tree.rst)).
+  The clock tree stage added 11,969 hold buffers and the ECO 1,296 delay
+  cells in run5.
+- Hold repair: most of it is on scan inputs between registers of different
+  gate groups, since the chains are stitched before the tree and cross the
+  groups freely ([runs/run4-clock-tree.rst](runs/run4-clock-tree.rst)).
 - The global router printed no overflow summary in this OpenROAD build; the
   detailed router finished with no violation.
 - The recovery stage leaves the flops (all LVT) as they are, since it skips
@@ -150,8 +154,6 @@ present and runs `make ci`. It passed on commit bcf1355 in a fresh clone with an
   proved. A third proof settles a reset-cycle survivor of the first draw in a
   moment unit. The other one of that draw, a row fetch's read request in reset,
   is argued in [runs/mutants-first.rst](runs/mutants-first.rst), not proved.
-- The bench run `long` (8,448 lines, 7 s in Verilator) has not yet run at gate
-  level, where it repeats about 540,000 cycles from every start.
 - The result buffer's unbounded proof was run once outside the repository.
 - The SRAMs have no layout in the kit: DRC and LVS take them as their LEF pins,
   and power and IR count them at the configured 6 and 2 mW.
