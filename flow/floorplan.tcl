@@ -44,8 +44,6 @@ for {set first 0} {$first < [llength $flops]} {incr first $scan_tie_group} {
 puts "[llength $flops] flops on $ties scan ties"
 
 # Outline
-# The core is sized from the synthesized cells plus the macros at the start
-# utilization, tall at the aspect ratio, and snapped to whole sites and rows.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -57,20 +55,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $site]
-  if {$found ne "NULL"} {
-    set site_master $found
-  }
-}
-set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]

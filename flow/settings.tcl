@@ -28,8 +28,9 @@ set abc_load_ff 3.9
 # Floorplan
 set scan_tie_cell TIELOx1_ASAP7_75t_L
 set scan_tie_group 16
-set start_utilization 0.53
-set aspect_ratio 5.0
+# Outline frozen at RTL freeze, from 53% starting utilization at an aspect
+# ratio of 5, in um
+set core_size {104.652 523.260}
 set die_margin 2.16
 set site asap7sc7p5t
 # Each macro with the units that use it: their own, and those shared with

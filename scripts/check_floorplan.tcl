@@ -50,9 +50,20 @@ foreach inst $macros {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict [expr {abs($utilization - 53.0) <= 1.0}] utilization [format "%.2f%% of the core (53 +-1)" $utilization]
-verdict [expr {abs(100.0 * $start_utilization - 53.0) <= 1.0}] utilization_setting "start_utilization $start_utilization"
 
 # Outline
+# The outline is frozen: core and die must match the settings to the
+# manufacturing grid.
+lassign $core_size core_width core_height
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+set found [format "core %.3f x %.3f um, die %.3f x %.3f um" [microns [$core dx]] [microns [$core dy]] \
+  [microns [$die dx]] [microns [$die dy]]]
+set grid [expr {double([$tech getManufacturingGrid]) / $dbu}]
+verdict [expr {abs([microns [$core dx]] - $core_width) < $grid && abs([microns [$core dy]] - $core_height) < $grid \
+  && abs([microns [$die dx]] - $die_width) < $grid && abs([microns [$die dy]] - $die_height) < $grid \
+  && [$core xMin] - [$die xMin] == round($die_margin * $dbu) && [$core yMin] - [$die yMin] == round($die_margin * $dbu)}] \
+  outline "$found (frozen: core $core_width x $core_height um, margin $die_margin um)"
 set aspect [expr {double([$core dy]) / [$core dx]}]
 verdict [expr {abs($aspect / 5.0 - 1.0) <= 0.02}] aspect [format "%.3f tall (5 +-2%%)" $aspect]
 

@@ -1,4 +1,4 @@
-# A copy of a placed database with three floorplan faults, for check_floorplan to catch
+# A copy of a placed database with four floorplan faults, for check_floorplan to catch
 set block [ord::get_db_block]
 
 # Macro turned back to R0, pins facing west
@@ -20,6 +20,11 @@ set box [lindex [$bpin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer [expr {[$die xMax] - 100}] 100000 [$die xMax] 100100
+
+# Die grown by one row
+set grown [odb::Rect]
+$grown init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]
+$block setDieArea $grown
 
 # Keep-outs removed
 foreach blockage [$block getBlockages] {
