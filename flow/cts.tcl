@@ -189,6 +189,181 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_
 estimate_parasitics -placement
 detailed_placement
 
+# Scan chains by clock group
+# The scan stage stitched the chains by place, before there was a tree, so
+# neighbours in a chain sat on different leaves and most of the tree stage's
+# hold buffers went on scan inputs (run5: 11,969). The chains are cut again
+# here from one order in which the flops of each leaf net follow each other:
+# leaves in 16 columns of equal flop count, down the west half of a column
+# and up the east half, and nearest neighbour within a leaf. Each chain keeps
+# its scan input net and its output buffer.
+set scan_chains 16
+set scan_no_last {*.reset_reg}
+set old_chains [lrepeat $scan_chains {}]
+set in [open $build/scan/chains.txt]
+while {[gets $in line] >= 0} {
+  set gap [string first " " $line]
+  set chain [string range $line 0 [expr {$gap - 1}]]
+  lset old_chains $chain [concat [lindex $old_chains $chain] [list [string range $line [expr {$gap + 1}] end]]]
+}
+close $in
+set heads {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [$block findInst [lindex $old_chains $chain 0]]
+  if {$first eq "NULL"} {
+    utl::error FLW 62 "chain $chain: no flop [lindex $old_chains $chain 0]"
+  }
+  lappend heads [[$first findITerm SI] getNet]
+}
+
+set leaves {}
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+    incr count
+  }
+}
+set groups {}
+dict for {leaf flops} $leaves {
+  set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / double([llength $flops])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / double([llength $flops])}]
+  lappend groups [list $flops $x $y]
+}
+set groups [lsort -real -index 1 $groups]
+
+proc nearest_order {flops x y} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order [lindex $flop 0]
+    lassign [lrange $flop 1 2] x y
+    set flops [lreplace $flops $best $best]
+  }
+  return $order
+}
+
+set order {}
+set column {}
+set column_flops 0
+set x 0
+set y [[$block getCoreArea] yMax]
+foreach group $groups {
+  lappend column $group
+  incr column_flops [llength [lindex $group 0]]
+  if {$column_flops < $count / $scan_chains && $group ne [lindex $groups end]} continue
+  set half [expr {[llength $column] / 2}]
+  set down [lsort -real -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+  set up [lsort -real -index 2 [lrange $column $half end]]
+  foreach group [concat $down $up] {
+    set flops [nearest_order [lindex $group 0] $x $y]
+    lappend order {*}$flops
+    lassign [[lindex $flops end] getLocation] x y
+  }
+  set column {}
+  set column_flops 0
+}
+if {[llength $order] != $count} {
+  utl::error FLW 63 "chain order holds [llength $order] of $count flops"
+}
+
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set size [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
+  set members [lrange $order $first [expr {$first + $size - 1}]]
+  incr first $size
+  if {[string match $scan_no_last [[lindex $members end] getName]]} {
+    set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+  }
+  lappend chains $members
+}
+
+# Restitching
+foreach inst $order {
+  [$inst findITerm SI] disconnect
+}
+set listing [open $stage_dir/chains.txt w]
+set chain 0
+foreach members $chains {
+  set previous [lindex $heads $chain]
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
+      [$inst findITerm QN] connect $previous
+    }
+    puts $listing "$chain [$inst getName]"
+  }
+  set tail [[$block findInst scan_out_buffer_$chain] findITerm A]
+  $tail disconnect
+  $tail connect $previous
+  incr chain
+}
+close $listing
+
+# Buffers that the scan stage put on the old chain nets now drive nothing.
+set removed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} continue
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+set breaks 0
+foreach members $chains {
+  set previous ""
+  foreach inst $members {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr breaks
+    }
+    set previous $leaf
+  }
+}
+puts "chains restitched by clock group: $breaks leaf changes along the chains, $removed dead buffers removed"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # Port budgets after the tree
 # The SDC measures the mean register arrival once the tree is built, so it is
 # read again and the port delays follow the real latency.
