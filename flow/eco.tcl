@@ -19,15 +19,18 @@ set before [slacks]
 puts "before: $before"
 
 # Hold misses by endpoint, the worst over both corners
+# Hold is repaired to a margin, because a block's hold reads a few
+# picoseconds worse in the chip's flat timing than alone.
+set margin_ps 6
 proc hold_misses {} {
   set misses {}
   foreach corner {SS FF} {
     set file $::stage_dir/hold_$corner.rpt
     report_checks -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0 -format end > $file
+      -slack_max $::margin_ps -format end > $file
     set in [open $file]
     while {[gets $in line] >= 0} {
-      if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin slack]} {
+      if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((VIOLATED|MET)\)} $line -> pin slack]} {
         if {![dict exists $misses $pin $corner] || $slack < [dict get $misses $pin $corner]} {
           dict set misses $pin $corner $slack
         }
@@ -48,22 +51,129 @@ proc hold_misses {} {
 # few picoseconds on a path with less setup slack than one delay cell costs
 # gets a small buffer instead (run5: 11 port registers of an ingest, -4.7 ps
 # at FF with 42 to 47 ps of setup slack).
+# A net that gains a delay cell loses its extracted parasitics until it is
+# routed again, so the setup slack read here misses that net's wire. Each
+# chain keeps $setup_guard_ps of setup slack for it (run5: sign-off read the
+# ingest paths up to 18 ps short, where 12 to 17 ps were expected to remain).
+set setup_guard_ps 30
 set delay_cells [list \
   [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] {SS 60 FF 30} \
   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] {SS 30 FF 10}]
-set margin_ps 5
 remove_fillers
 global_route -start_incremental
 set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Electrical repair
+# Slew, capacitance and fanout against the routed parasitics. The margins
+# keep the repaired nets clear of the limits after they are routed again.
+repair_design -slew_margin 10 -cap_margin 10
+puts "after electrical repair: [slacks]"
+
+# Port register clocks
+# Sign-off holds every register on a port path within 5% of the period of the
+# mean register clock arrival, at every corner. The tree builder clocks some
+# free registers late (run5: five reset registers 62 ps after the mean at SS,
+# behind two leaf buffers of four and seven loads), so a register outside
+# $port_window_ps moves up the tree to the first buffer input, within
+# $port_reach_um of it, whose arrival lies well inside the window at both
+# corners, or else the nearest to the mean.
+source $flow_dir/../scripts/port_registers.tcl
+set port_window_ps 25
+set port_reach_um 60
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set means {}
+foreach corner {SS FF} {
+  set sum 0.0
+  dict for {pin arrivals} $latencies {
+    set sum [expr {$sum + [dict get $arrivals $corner]}]
+  }
+  dict set means $corner [expr {$sum / [dict size $latencies]}]
+}
+
+proc mean_error {arrivals} {
+  set error 0.0
+  foreach corner {SS FF} {
+    set error [expr {max($error, abs([dict get $arrivals $corner] - [dict get $::means $corner]) * 1e12)}]
+  }
+  return $error
+}
+
+set ports [port_registers]
+set rewired {}
+set out [open $stage_dir/port_clocks.txt w]
+puts $out [format "mean SS %.1f ps, FF %.1f ps, %d port registers" [expr {[dict get $means SS] * 1e12}] \
+  [expr {[dict get $means FF] * 1e12}] [dict size $ports]]
+dict for {pin arrivals} $latencies {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![dict exists $ports [$inst getName]]} continue
+  set error [mean_error $arrivals]
+  if {$error <= $port_window_ps} continue
+  set best NULL
+  set best_error $error
+  set net [$iterm getNet]
+  lassign [$inst getLocation] x y
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $port_reach_um * [$block getDbUnitsPerMicron]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set vertex [lindex [[get_pins [[$driver getInst] getName]/A] vertices] 0]
+    set candidate [mean_error [dict get [::clock_arrival::at_vertex $vertex rise] core_clk]]
+    if {$candidate < $best_error} {
+      set best $net
+      set best_error $candidate
+    }
+    if {$candidate <= $port_window_ps - 10} break
+  }
+  if {$best eq "NULL"} {
+    puts $out [format "%s off the mean by %.1f ps, left" [$inst getName] $error]
+    continue
+  }
+  dict set rewired [[$iterm getNet] getName] [$iterm getNet]
+  dict set rewired [$best getName] $best
+  $iterm disconnect
+  $iterm connect $best
+  puts $out [format "%s off the mean by %.1f ps, moved to %s (%.1f ps expected)" [$inst getName] $error \
+    [$best getName] $best_error]
+}
+close $out
+puts "after port register clocks: [slacks]"
+
 # Setup
 # Sizes and flavours only, so that no new net appears on the critical paths.
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -repair_tns 100
 puts "after setup repair: [slacks]"
 
+# Where the endpoint's own setup slack cannot pay for the delay, the cells go
+# on an earlier input pin of the worst hold path, so that the long paths into
+# the endpoint keep their slack (run5: the ingest window registers, whose
+# short path from s_refa_tuser missed hold at FF while their long path had
+# 42 ps of setup slack at SS).
+proc hold_path_inputs {pin corners} {
+  set worst [lindex [lsort -real -stride 2 -index 1 $corners] 0]
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -corner $worst -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    return {}
+  }
+  set inputs {}
+  foreach step [lrange [[$path_end path] pins] 1 end] {
+    set cell [[$step instance] liberty_cell]
+    if {$cell eq "NULL" || $cell eq ""} break
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [$cell name]]} break
+    if {[get_property $step direction] eq "input"} {
+      lappend inputs $step
+    }
+  }
+  return $inputs
+}
+
 set index 0
+set upstream 0
 set unfixed {}
 for {set round 0} {$round < 3} {incr round} {
   set misses [hold_misses]
@@ -75,25 +185,32 @@ for {set round 0} {$round < 3} {incr round} {
       dict set unfixed $name $corners
       continue
     }
-    set setup [get_property $pin slack_max]
     set delay_master NULL
-    foreach {master delay_ps} $delay_cells {
-      set count 1
-      dict for {corner slack} $corners {
-        set count [expr {max($count, int(ceil((-$slack + $margin_ps) / [dict get $delay_ps $corner])))}]
+    foreach candidate [concat $pin [hold_path_inputs $pin $corners]] {
+      set setup [get_property $candidate slack_max]
+      foreach {master delay_ps} $delay_cells {
+        set count 1
+        dict for {corner slack} $corners {
+          set count [expr {max($count, int(ceil((-$slack + $margin_ps) / [dict get $delay_ps $corner])))}]
+        }
+        if {$setup eq "INF" || $setup >= [dict get $delay_ps SS] * $count + $setup_guard_ps} {
+          set delay_master $master
+          break
+        }
       }
-      if {$setup eq "INF" || $setup >= [dict get $delay_ps SS] * $count + $margin_ps} {
-        set delay_master $master
-        break
-      }
+      if {$delay_master ne "NULL"} break
     }
     if {$delay_master eq "NULL"} {
       dict set unfixed $name $corners
       continue
     }
+    if {$candidate ne $pin} {
+      incr upstream
+    }
+
     # The chain stands at the pin itself: an SRAM's origin lies up to 84 um
     # from its data pins, and chains placed there cost 340 ps of setup (run5).
-    set iterm [sta::sta_to_db_pin $pin]
+    set iterm [sta::sta_to_db_pin $candidate]
     lassign [$iterm getAvgXY] found x y
     set location [expr {$found ? [list $x $y] : [[$iterm getInst] getLocation]}]
     for {set step 0} {$step < $count} {incr step} {
@@ -110,7 +227,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 }
-puts "$index delay cells"
+puts "$index delay cells, $upstream chains ahead of their endpoint"
 set unfixed [hold_misses]
 set out [open $stage_dir/unfixed_hold.txt w]
 dict for {name corners} $unfixed {
@@ -146,13 +263,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
+foreach net [concat [dict values $touched] [dict values $rewired]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "[dict size $touched] nets to route again"
+puts "[expr {[dict size $touched] + [dict size $rewired]}] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # Route and fill
@@ -214,5 +331,6 @@ write_db $stage_dir/dce.odb
 set out [open $stage_dir/report.txt w]
 puts $out "before $before"
 puts $out "delay_cells $index"
+puts $out "chains_ahead_of_endpoint $upstream"
 puts $out "unfixed_hold_endpoints [dict size $unfixed]"
 close $out
