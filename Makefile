@@ -63,17 +63,22 @@ signoff-early: $(BUILD)/flow/global_place/dce.odb
 lock:
 	$(SIGNOFF) lock
 
-# Whole sign-off: the flow to GDS, the command in both modes at every corner,
-# and the project's own checks. Every step runs, and the target fails if any
-# of them failed. The command exits 0 on SIGNOFF OPEN, while pending items
-# remain.
+# Whole sign-off: the flow to GDS, then the command in both modes at every
+# corner beside the project's own checks, which need only a core or two.
+# Both run to the end, and the target fails if either failed. The command
+# exits 0 on SIGNOFF OPEN, while pending items remain.
 OWN_CHECKS := flow-check-final flow-vt-mix scan-shift four-state latency-count
 
 .PHONY: own-checks flow-check-final
 signoff: flow-final
+	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(SIGNOFF) run signoff/dce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/dce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce \
+		>$(BUILD)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory own-checks THREADS=2 >$(BUILD)/logs/own-checks.log 2>&1 || status=1; \
+	wait $$signoff_pid || status=1; \
+	grep -E '^(pass|FAIL|PASS|[0-9]+ passed)' $(BUILD)/logs/own-checks.log; \
+	tail -n 30 $(BUILD)/logs/signoff.log; \
 	exit $$status
 
 own-checks:

@@ -1,4 +1,4 @@
-# Recovery swaps, extraction, final timing and views of dce
+# Extraction, final timing and views of dce
 source [file dirname [info script]]/common.tcl
 open_stage final eco
 set ::clock_tree_built 1
@@ -6,27 +6,6 @@ read_constraints
 set_cell_limits
 
 set block [ord::get_db_block]
-
-# Threshold-voltage recovery
-# The cells share their footprint across flavours, so a swap needs no new
-# routing.
-set in [open $build/vt_recovery/swaps.txt]
-set swaps 0
-while {[gets $in line] >= 0} {
-  # Tie cells from the scan stage carry escaped brackets in their names, which
-  # list parsing would strip.
-  set gap [string last " " $line]
-  set name [string range $line 0 [expr {$gap - 1}]]
-  set master [string range $line [expr {$gap + 1}] end]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 51 "no instance $name"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  incr swaps
-}
-close $in
-puts "$swaps cells to RVT"
 
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 check_supplies 1
@@ -57,6 +36,8 @@ write_spef $stage_dir/dce.spef
 read_spef $stage_dir/dce.spef
 
 report_stage final
+source $flow_dir/../scripts/clock_report.tcl
+clock_report $stage_dir/clock_report.txt {SS FF}
 report_clock_skew -setup -scenes SS > $stage_dir/skew.rpt
 report_clock_skew -hold -scenes FF >> $stage_dir/skew.rpt
 
@@ -64,4 +45,4 @@ report_clock_skew -hold -scenes FF >> $stage_dir/skew.rpt
 write_verilog $stage_dir/dce.v
 write_verilog -include_pwr_gnd $stage_dir/dce_power.v
 write_sdc $stage_dir/dce.sdc
-file copy -force $build/scan/chains.txt $stage_dir/chains.txt
+file copy -force $build/cts/chains.txt $stage_dir/chains.txt
