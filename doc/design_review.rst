@@ -152,9 +152,10 @@ review of the plan.
      - major
      - An eight-beat result buffer at the south edge and a registered stop
        signal that gates the clock of the whole engine.
-     - Bench run ``backpressure`` passes. An unbounded proof of the buffer
-       and its stop loop, run once with a harness that is not in the
-       repository, showed at most seven beats held.
+     - Bench run ``backpressure`` passes. ``make proofs`` proves by
+       k-induction of length eight that the buffer and its stop loop hold at
+       most seven beats and pass every beat once and in order, for any
+       ``m_res_tready``.
    * - DR15
      - Outputs held low by ``rst_n`` through logic make paths from the
        ``rst_n`` pin to the output pins, which the port budgets leave 106 ps

@@ -438,9 +438,11 @@ eight beats in all. ``m_res_tready`` drives only the load enables of the port
 and prefetch registers and the pointers. The buffer's ``room`` flag is low when
 its count plus this cycle's push is five or more; ``room`` passes two more
 registers in the control (``run_next``, then ``run``), so the engine stops
-three edges after the buffer fills up, and at most seven beats are ever held (an
-unbounded proof of the buffer and its stop loop showed it once; its harness is
-not in the repository). ``run`` enables every clock
+three edges after the buffer fills up, and at most seven beats are ever held.
+``make proofs`` proves this by k-induction of length eight on the buffer and the
+control's stop register as the engine wires them, for any ``m_res_tready`` and
+any sequence of pushed beats. The same proof shows that every beat leaves the
+port exactly once, in order and unchanged. ``run`` enables every clock
 gate of the engine. The whole engine, line stores and ingest included, then
 stands still, and ``s_*_tready`` is low. A beat pushed into an empty buffer is
 in the ``m_res_*`` registers one cycle later, which the latency budget counts.

@@ -1,4 +1,4 @@
-# Proofs that surviving mutants change nothing the engine reads (make -f tests/proofs/Makefile proofs)
+# Proofs of surviving mutants and of the result buffer (make -f tests/proofs/Makefile proofs)
 PROOF_BUILD ?= $(BUILD)/proofs
 PROOF_JOBS ?= 2
 PYTHON ?= python3
@@ -9,9 +9,12 @@ SOLVER_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_product_tree.sv rtl/d
 MOMENTS_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_product_tree.sv rtl/dce_moments.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: proofs quotient_start entry_write product_valid product_valid-fails
+BUFFER_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_control.sv rtl/dce_result_fifo.sv \
+	tb/models/ICGx1_ASAP7_75t_R.sv
 
-proofs: quotient_start entry_write product_valid
+.PHONY: proofs quotient_start entry_write product_valid product_valid-fails result_buffer result_buffer-fails
+
+proofs: quotient_start entry_write product_valid result_buffer
 
 quotient_start:
 	rm -rf $(PROOF_BUILD)/$@
@@ -57,3 +60,21 @@ product_valid-fails:
 	cd $(PROOF_BUILD)/$@ && ! sby -f product_valid.sby bmc >proof.log 2>&1
 	grep "Assert failed" $(PROOF_BUILD)/$@/proof.log
 	@echo "product_valid failed on the unit whose product-valid flag stays set, as it must"
+
+result_buffer:
+	rm -rf $(PROOF_BUILD)/$@
+	mkdir -p $(PROOF_BUILD)/$@
+	cp $(BUFFER_RTL) tests/proofs/$@/* $(PROOF_BUILD)/$@/
+	cd $(PROOF_BUILD)/$@ && sby -f -j $(PROOF_JOBS) $@.sby
+
+# With the stop threshold one beat higher the buffer fills to eight, which a
+# bounded run of the same proof must find.
+result_buffer-fails:
+	rm -rf $(PROOF_BUILD)/$@
+	mkdir -p $(PROOF_BUILD)/$@
+	cp $(BUFFER_RTL) tests/proofs/result_buffer/* $(PROOF_BUILD)/$@/
+	$(PYTHON) tests/proofs/mutate.py rtl/dce_result_fifo.sv $(PROOF_BUILD)/$@/dce_result_fifo.sv \
+		--replace "    room <= ({1'b0, count} + 5'(push)) <= 5'd4;" "    room <= ({1'b0, count} + 5'(push)) <= 5'd5;"
+	cd $(PROOF_BUILD)/$@ && ! sby -f result_buffer.sby bmc >proof.log 2>&1
+	grep "Assert failed" $(PROOF_BUILD)/$@/proof.log
+	@echo "result_buffer failed on the buffer whose stop threshold is one beat higher, as it must"
