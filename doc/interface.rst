@@ -85,6 +85,36 @@ Ports
      - Sixteen scan chains. The RTL ties ``scan_out`` low; the chains are
        stitched after placement
 
+Scan protocol
+-------------
+
+``scan_en`` switches only around scan shift, so the flow gives the paths from it
+seven functional periods for setup and checks their hold at the edge that
+launches the change. That timing holds only if ``scan_en`` changes while
+``core_clk`` is held, with the margins below. A low phase of the 100 MHz shift
+clock lasts 5 ns, which is less than the setup figure, so the clock must be
+stopped around every change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Figure
+     - Checked by
+   * - Time from a change of ``scan_en`` to the next rising edge of
+       ``core_clk``
+     - At least 6.223 ns (seven periods of 0.889 ns)
+     - ``make scan-shift``, at every change of its stimulus
+   * - Time from a rising edge of ``core_clk`` to the next change of
+       ``scan_en``
+     - At least 0.889 ns
+     - ``make scan-shift``, at every change of its stimulus
+
+The flow counts the minimum input delay of ``scan_en`` (0 ns) from the mean
+clock arrival at the registers, about 0.5 ns after the port's edge at the slow
+corner. One functional period covers that arrival with margin, which is why the
+hold figure is 0.889 ns.
+
 Pixel streams
 -------------
 

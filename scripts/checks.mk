@@ -7,7 +7,7 @@ YOSYS ?= yosys
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails latency-count latency-count-fails
+.PHONY: scan-shift scan-shift-fails scan-shift-protocol-fails four-state four-state-fails latency-count latency-count-fails
 
 # Cell models
 # Yosys turns the kit's Liberty functions into four-state models. It cannot
@@ -44,6 +44,18 @@ scan-shift-fails: $(CHECK_BUILD)/cells.v
 	grep -E '^chain  [01] .*FAIL' $(CHECK_BUILD)/scan_shift_broken/check.log
 	grep '^FAIL scan_shift: 2 of 16 chains' $(CHECK_BUILD)/scan_shift_broken/check.log
 	@echo "scan_shift failed on the copy with two scan inputs swapped, as it must"
+
+# The same run with scan_en raised 5 ns before the first shift edge and
+# again 0.3 ns after the capture edge must fail on the scan_en protocol alone.
+scan-shift-protocol-fails: $(CHECK_BUILD)/cells.v
+	@mkdir -p $(CHECK_BUILD)/scan_shift_protocol
+	! $(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) --models $(CELL_MODELS) \
+		--work $(CHECK_BUILD)/scan_shift_protocol --simulator $(SCAN_SIMULATOR) --threads $(THREADS) \
+		--scan-en-lead 5 --scan-en-lag 0.3 >$(CHECK_BUILD)/scan_shift_protocol/check.log 2>&1
+	grep -E '^scan_en change 1: .*before the next \(at least 6.223 ns\), BROKEN$$' $(CHECK_BUILD)/scan_shift_protocol/check.log
+	grep -E '^scan_en change 3: .*after a rising edge \(at least 0.889 ns\), .*BROKEN$$' $(CHECK_BUILD)/scan_shift_protocol/check.log
+	grep '^FAIL scan_shift: scan_en protocol broken at 3 of 3 changes$$' $(CHECK_BUILD)/scan_shift_protocol/check.log
+	@echo "scan_shift failed on the broken scan_en protocol, as it must"
 
 # Four-state reset
 # The interface gives no shortest reset, so we hold rst_n low for four edges.

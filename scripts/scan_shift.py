@@ -41,7 +41,9 @@ def read_chains(path):
 
 def simulate(arguments, sources, cycles, pattern_file, trace_file):
     work = arguments.work
-    plusargs = [f"+cycles={cycles}", f"+pattern={pattern_file}", f"+trace={trace_file}"]
+    plusargs = [f"+cycles={cycles}", f"+pattern={pattern_file}", f"+trace={trace_file}",
+                f"+scan_en_lead_ps={round(arguments.scan_en_lead * 1000)}",
+                f"+scan_en_lag_ps={round(arguments.scan_en_lag * 1000)}"]
     if arguments.simulator == "icarus":
         image = os.path.join(work, "scan_shift.vvp")
         compile_command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image] + sources
@@ -58,6 +60,21 @@ def simulate(arguments, sources, cycles, pattern_file, trace_file):
     except ToolError as error:
         fail(str(error))
     print(f"{arguments.simulator}: compiled in {compile_time:.0f} s, {cycles} shift cycles in {run_time:.0f} s")
+
+
+def read_protocol(log):
+    """The bench's lines on every scan_en change, and how many changes broke the protocol."""
+    with open(log) as stream:
+        lines = stream.read().splitlines()
+    changes = [line for line in lines if line.startswith("scan_en change ")]
+    summary = [re.fullmatch(r"scan_en protocol: (\d+) changes, (\d+) broken", line) for line in lines]
+    summary = [match for match in summary if match]
+    if len(summary) != 1:
+        fail(f"the bench did not report the scan_en protocol (see {log})")
+    total, broken = int(summary[0].group(1)), int(summary[0].group(2))
+    if total == 0 or total != len(changes) or broken != sum(1 for line in changes if line.endswith(", BROKEN")):
+        fail(f"the bench's scan_en report does not add up (see {log})")
+    return changes, broken
 
 
 def find_source(seen, streams, cycles):
@@ -82,6 +99,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--scan-en-lead", type=float, default=10.0,
+                        help="ns from a scan_en change to the next rising edge of core_clk")
+    parser.add_argument("--scan-en-lag", type=float, default=5.0,
+                        help="ns from the capture edge to the rise of scan_en after it")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -136,6 +157,11 @@ def main():
         os.remove(trace_file)
     simulate(arguments, [BENCH, top, arguments.netlist] + arguments.models, cycles, pattern_file, trace_file)
 
+    # Scan enable protocol
+    changes, broken = read_protocol(os.path.join(arguments.work, "run.log"))
+    for line in changes:
+        print(line)
+
     # Compare
     with open(trace_file) as stream:
         samples = stream.read().split()
@@ -173,9 +199,15 @@ def main():
         print(f"chain {chain:2d}  listed {expected:5d}  seen {shown:>5s}  "
               f"{'inverting' if parity else 'not inverting':13s}  {verdict}")
 
+    problems = []
     if failures:
-        fail(f"{failures} of {CHAINS} chains differ from {arguments.chains}")
-    print(f"PASS scan_shift: {CHAINS} chains, {len(listed)} flops, {cycles} cycles, seed {arguments.seed}")
+        problems.append(f"{failures} of {CHAINS} chains differ from {arguments.chains}")
+    if broken:
+        problems.append(f"scan_en protocol broken at {broken} of {len(changes)} changes")
+    if problems:
+        fail(", and ".join(problems))
+    print(f"PASS scan_shift: {CHAINS} chains, {len(listed)} flops, {cycles} cycles, seed {arguments.seed}, "
+          f"scan_en protocol kept at {len(changes)} changes")
 
 
 if __name__ == "__main__":
