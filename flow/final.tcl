@@ -38,6 +38,7 @@ read_spef $stage_dir/dce.spef
 report_stage final
 source $flow_dir/../scripts/clock_report.tcl
 clock_report $stage_dir/clock_report.txt {SS FF}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_clock_skew -setup -scenes SS > $stage_dir/skew.rpt
 report_clock_skew -hold -scenes FF >> $stage_dir/skew.rpt
 
