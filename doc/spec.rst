@@ -467,8 +467,10 @@ sums between patches) have gates of their own. Every gate's test enable is
 Size and floorplan
 ------------------
 
-The first synthesis of the whole design came to about 112,000 cells, 2.2 times
-the plan's 50,000. Of these about 28,000 are scan flops: the row delay and
+The size was estimated at about 50,000 cells before any synthesis. The first
+synthesis of the whole design came to about 112,000 cells, 2.2 times that
+estimate, and 112,000 at four lanes is now the planned size (111,966 in
+run6). Of these about 28,000 are scan flops: the row delay and
 prefetch stages (about 11,000), the moment units' word buffers and pair sums
 (about 6,500), the solvers' shift tables and operands, and the pipelines. The
 moment units (17,000 cells each) and the row fetchers (10,700 each) are the
@@ -477,6 +479,14 @@ moment units grow when three does not divide 16: with the flow's synthesis
 script on commit 2fee200, 114,184 cells at three lanes against 112,675 at four
 (both counted before flattening). ``LANES`` stays at 4, which is also the only
 setting that gives the chip its 72 Gpixel/s.
+
+The kit's scan flop has only an inverted output, so synthesis stores every
+register inverted and adds an inverter wherever the logic cannot absorb the
+inversion. The flow then adds repair buffers and hold buffers on top of the
+synthesized cells. In run6 the tree
+stage added 9,783 hold buffers (862 of them on scan inputs), and the database
+held 124,707 cells after global routing, fill and taps aside. Nothing is added
+or left out to meet a cell count.
 
 The outline follows from 53% starting utilization: 19,075 um2 of synthesized
 cells and 9,935 um2 of macros give a core of 104.65 x 523.26 um (5.0:1) and a
