@@ -48,12 +48,22 @@ The four survivors that remain were read, not proved:
        the first word of the next pair loads afresh.
    * - 28
      - A row fetch's request flag is 1 during reset
-     - One extra store read right after reset; the store then delays an
-       ingest write by a cycle, which no port shows.
+     - The extra reads fall in reset and the cycle after it, when no ingest
+       write waits, and what they capture is rewritten by the band prefetch
+       and the fetch of line 0 before a lane picks it. Proved by k-induction,
+       ``make -f tests/proofs/Makefile row_request``.
 
-Not done: a proof of equivalence for these four. Survivors 20 and 28 change
-behaviour in the cycle after reset only, which a test would have to observe
-inside the design.
+Not done in this run: a proof of equivalence for these four. Survivor 28 is
+now proved by ``row_request``, which compares reference B's row fetch and line
+store with the mutant's under a model of the control's schedule after reset,
+and checks every write grant, every access that a moment read meets and every
+row that a lane picks. The schedule model is not proved. We compared it with
+the control's line descriptors after every reset of the bench's twelve runs,
+through a monitor that is not committed. Its bounded checks
+``row_request-fails`` (a request flag that stays set) and
+``row_request-prefetch-fails`` (no band prefetch before line 0) fail as they
+must. Survivor 20 changes behaviour in the cycle after reset only, which a test
+would have to observe inside the design.
 
 Survivors answered
 ------------------

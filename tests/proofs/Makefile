@@ -12,9 +12,13 @@ MOMENTS_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_product_tree.sv rtl/
 BUFFER_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_control.sv rtl/dce_result_fifo.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: proofs quotient_start entry_write product_valid product_valid-fails result_buffer result_buffer-fails
+FETCH_RTL := rtl/dce_pkg.sv rtl/dce_clock_gate.sv rtl/dce_line_store.sv rtl/dce_row_fetch.sv \
+	tb/models/ICGx1_ASAP7_75t_R.sv
 
-proofs: quotient_start entry_write product_valid result_buffer
+.PHONY: proofs quotient_start entry_write product_valid product_valid-fails result_buffer result_buffer-fails \
+	row_request row_request-fails row_request-prefetch-fails
+
+proofs: quotient_start entry_write product_valid result_buffer row_request
 
 quotient_start:
 	rm -rf $(PROOF_BUILD)/$@
@@ -78,3 +82,42 @@ result_buffer-fails:
 	cd $(PROOF_BUILD)/$@ && ! sby -f result_buffer.sby bmc >proof.log 2>&1
 	grep "Assert failed" $(PROOF_BUILD)/$@/proof.log
 	@echo "result_buffer failed on the buffer whose stop threshold is one beat higher, as it must"
+
+row_request:
+	rm -rf $(PROOF_BUILD)/$@
+	mkdir -p $(PROOF_BUILD)/$@
+	cp $(FETCH_RTL) tests/proofs/$@/* $(PROOF_BUILD)/$@/
+	$(PYTHON) tests/proofs/mutate.py rtl/dce_row_fetch.sv $(PROOF_BUILD)/$@/dce_row_fetch_mutant.sv \
+		--replace "module dce_row_fetch #(" "module dce_row_fetch_mutant #(" \
+		--replace "      rd <= 1'b0;" "      rd <= 1'b1;"
+	cd $(PROOF_BUILD)/$@ && sby -f -j $(PROOF_JOBS) $@.sby
+
+# With the request flag held set after reset as well, a bounded run of the
+# same miter, without its lemmas, must find a store access that differs.
+row_request-fails:
+	rm -rf $(PROOF_BUILD)/$@
+	mkdir -p $(PROOF_BUILD)/$@
+	cp $(FETCH_RTL) tests/proofs/row_request/* $(PROOF_BUILD)/$@/
+	$(PYTHON) tests/proofs/mutate.py rtl/dce_row_fetch.sv $(PROOF_BUILD)/$@/dce_row_fetch_mutant.sv \
+		--replace "module dce_row_fetch #(" "module dce_row_fetch_mutant #(" \
+		--replace "      rd <= 1'b0;" "      rd <= 1'b1;" \
+		--replace "      rd <= request;" "      rd <= 1'b1;"
+	cd $(PROOF_BUILD)/$@ && ! sby -f row_request.sby outputs >proof.log 2>&1
+	grep "Assert failed" $(PROOF_BUILD)/$@/proof.log
+	@echo "row_request failed on the row fetch whose request flag stays set, as it must"
+
+# Without the band prefetch before line 0, the extra capture of the mutant
+# itself reaches the rows that line 0 picks, which a bounded run of 75 cycles
+# must find.
+row_request-prefetch-fails:
+	rm -rf $(PROOF_BUILD)/$@
+	mkdir -p $(PROOF_BUILD)/$@
+	cp $(FETCH_RTL) tests/proofs/row_request/* $(PROOF_BUILD)/$@/
+	$(PYTHON) tests/proofs/mutate.py rtl/dce_row_fetch.sv $(PROOF_BUILD)/$@/dce_row_fetch_mutant.sv \
+		--replace "module dce_row_fetch #(" "module dce_row_fetch_mutant #(" \
+		--replace "      rd <= 1'b0;" "      rd <= 1'b1;"
+	$(PYTHON) tests/proofs/mutate.py tests/proofs/row_request/miter.sv $(PROOF_BUILD)/$@/miter.sv \
+		--replace "      stage_next = band_in ? PREFETCH_0 : RAMP;" "      stage_next = band_in ? FIRST_LINE : RAMP;"
+	cd $(PROOF_BUILD)/$@ && ! sby -f row_request.sby line0 >proof.log 2>&1
+	grep "Assert failed" $(PROOF_BUILD)/$@/proof.log
+	@echo "row_request failed without the band prefetch, as it must"
