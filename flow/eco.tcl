@@ -236,9 +236,13 @@ dict for {name corners} $unfixed {
 close $out
 
 # Legalization
-# Only the new cells move: the rest is locked around the legalization.
+# Only new and resized cells move: the rest is locked around the
+# legalization. A resized cell that stayed locked overlapped its neighbour
+# (run6: four cells after the electrical repair).
 foreach inst [$block getInsts] {
-  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
