@@ -240,3 +240,79 @@ and DR20 by the trial tree of run5), each by its timing report.
        24 loads a buffer.
      - Run4 scan stage: three levels, 21 slew repairs left to the resizer.
 
+
+Review of the closure plan
+--------------------------
+
+The plan to close run5's misses and then recover leakage was reviewed before
+the work started. These are the faults it showed, each with its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - A clock gate clone swapped to RVT delays its 16 registers' clock by
+       about 14 ps at SS, and the gate's own slack does not show it, because
+       the gate is a clock cell to the timer only on its clock pin.
+     - major
+     - The main flow makes no Vt swaps. The leakage recovery becomes an ECO
+       on the closed database that leaves every cell on a clock net as it
+       is.
+     - Run6 has no recovery stage (57.9% RVT and 0.6% SLVT of cells, as
+       synthesized and repaired). The recovery ECO has not been run yet.
+   * - CR2
+     - Reference A's ingest input paths miss setup mostly through the 5% OCV
+       on the capture clock's insertion delay (about 23 ps of 458 ps at SS)
+       against a port budget counted from the mean, so balancing the capture
+       registers to the mean alone does not close them.
+     - major
+     - Hold delay goes ahead of the endpoint, on the short path only, where
+       the endpoint's setup slack cannot pay for it, and every delay chain
+       keeps 30 ps of setup slack for the wire that the ECO cannot see. A
+       shorter tree was not tried.
+     - Run6 ECO: no endpoint needed a chain ahead of it (84 delay cells, all
+       at their endpoints). The ingest window paths still miss setup
+       by up to 15.0 ps at SS at the final stage (two endpoints of reference
+       A's window, one of B's), so the fault stands. A shorter tree has not
+       been tried.
+   * - CR3
+     - The tree stage's latency estimate (504 to 543 ps, 5th to 95th
+       percentile) lies 46 to 85 ps off sign-off's extracted mean (458 ps),
+       more than the port skew window of 44.5 ps, so balancing at the tree
+       stage cannot settle the port registers.
+     - major
+     - The last balancing of the port registers runs in the routed ECO on
+       the extracted parasitics, and ``scripts/clock_report.tcl`` measures
+       the arrivals on the final extraction as sign-off does.
+     - Run6: the tree stage's estimate put the mean at 490.3 ps at SS, the
+       final extraction at 453.1 ps. The ECO's move of seven reset
+       registers onto a trunk net was judged on arrivals before the new
+       branches were routed and made them later (+58.4 ps at SS, +71.8 ps
+       at FF after the move), so the fault stands; see the run6 record.
+   * - CR4
+     - A whole ``make signoff``, one step after another, takes about five
+       hours (flow about four, sign-off 39 minutes, own checks about 40), more
+       than a session leaves once it has started.
+     - major
+     - The own checks run beside the sign-off command, and every stage's
+       time and peak memory is recorded so that a run can be planned.
+     - Run6: ``make signoff`` ran the sign-off command and the own checks side
+       by side on the final database, after the flow had been built stage by
+       stage in the same session (about 3 h 40 min). Not yet run from a fresh
+       clone at the start of a session.
+   * - CR5
+     - Hold closed at +0.35 ps leaves no margin for the chip's flat timing,
+       in which a block's hold reads 4 to 6 ps worse than alone.
+     - major
+     - The ECO repairs hold to 6 ps of margin at SS and FF; sign-off's bar
+       stays at zero.
+     - Run6 ECO: hold met the 6 ps margin at SS and FF in the ECO's own
+       timing before the reroute, but the final stage reads -8.1 ps at SS
+       and -35.7 ps at FF after the clock moves of CR3, so the margin is not
+       shown.
