@@ -469,7 +469,7 @@ Size and floorplan
 
 The size was estimated at about 50,000 cells before any synthesis. The first
 synthesis of the whole design came to about 112,000 cells, 2.2 times that
-estimate, and 112,000 at four lanes is now the planned size (111,966 in
+estimate, and 112,000 at four lanes is now the planned size (111,962 in
 run6). Of these about 28,000 are scan flops: the row delay and
 prefetch stages (about 11,000), the moment units' word buffers and pair sums
 (about 6,500), the solvers' shift tables and operands, and the pipelines. The

@@ -234,3 +234,68 @@ before the flow recorded memory, so only their stage reports' time is given.
 A whole flow is about 3 h 40 min at 8 threads. The detailed route and the ECO
 need the machine's memory to themselves, so nothing else heavy can run beside
 them.
+
+Sign-off
+--------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` on the final
+database of run6, with the rows of ``signoff/pending`` set from the final
+stage's reports before the run. The flow was up to date, so the target went
+straight to the sign-off command and, beside it, the own checks. The command
+took 39 minutes on 12 cores, and the target returned 0.
+
+::
+
+    SIGNOFF OPEN dce (not signed off): 25 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS scan_shift: 16 chains, 27946 flops, 3558 cycles, seed 1, scan_en protocol kept at 3 changes
+    PASS four_state: s_test_tready, s_refa_tready, s_refb_tready, m_res_tvalid known from edge 1 to edge 204, rst_n low for 4 edges
+    PASS latency_netlist: 11 cycles (limit 12)
+    5 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run5
+     - Run6
+   * - slack, setup at SS
+     - -18.0 ps, 10 endpoints
+     - -33.9 ps, 152 endpoints (TNS -1.853 ns)
+   * - slack, hold at SS / TT / FF
+     - met
+     - -2.1 / -16.3 / -27.0 ps
+   * - clocks, port register skew at SS / TT / FF
+     - 62.8 / 56.7 / 53.4 ps, 5 of 865
+     - 58.4 / 65.5 / 71.6 ps, 5 of 871
+   * - clocks, register clock slew at TT
+     - met
+     - 282.2 ps on 6 pins
+   * - electrical
+     - slew up to 0.402 ns on 305 pins
+     - slew up to 0.334 ns on 10 pins (scan enable tree)
+   * - routing, drc, lvs, grid, ir, power
+     - pass
+     - pass: 0 router violations, 731,750 um of wire; DRC 0 on 117 windows;
+       IR drop 2.38% (16.6 mV); 78.8 mW
+   * - gatesim, equiv, rtl, coverage, mutants
+     - pass
+     - pass (coverage 99.64% and 99.46%, mutants 28 of 30 and 20 of 20)
+
+The electrical miss fell from 305 pins to 10 with the recovery stage gone and
+the ECO's repair on the routed parasitics. The ten left are on the scan enable
+tree, which the repair did not mend. Setup, hold, port skew and clock slew are
+worse than in run5, all from the port register move described above.
+
+The five worst paths at SS (setup, func mode) all run from
+``u_control.run_reg`` to enables of row fetch B's prefetch gate
+(``u_icg_254``, ``255``, ``237``, ``236`` and ``213``), the worst at
+-33.9 ps. The five worst hold paths at FF end at the reset registers
+(``rst_n`` into ``u_ingest_test.reset_reg`` at -27.0 ps and
+``u_store_test.reset_reg`` at -26.6 ps, a scan path into
+``u_ingest_test.reset_reg`` at -14.9 ps, ``u_result_fifo.room_reg`` into
+``u_control.run_next_reg`` at -12.7 ps, and ``rst_n`` into
+``u_ingest_refa.reset_reg`` at -9.2 ps). Not done: the port register fix
+after routing, the slew of the scan enable tree, a shorter tree, and a whole
+``make signoff`` from a fresh clone.

@@ -89,6 +89,17 @@ fillers.
      - 54,760
      - `run5-clock-tree.rst <run5-clock-tree.rst>`_,
        `run5-signoff.rst <run5-signoff.rst>`_
+   * - run6
+     - e9e30c4
+     - final database, GDS, whole sign-off
+     - -33.9
+     - -1.853
+     - -2.1 / -27.0
+     - 0 (global router's summary, before and after repair)
+     - 0 (router), 0 (deck, 117 windows)
+     - 124,969
+     - 54,760
+     - `run6-closure.rst <run6-closure.rst>`_
 
 First synthesis
 ---------------
