@@ -20,7 +20,7 @@ help:
 	@echo "make sim-lanes3   the same runs at LANES = 3, outside sign-off"
 	@echo "make model-test   the reference model's own tests"
 	@echo "make flow-final   the flow to the final database and GDS"
-	@echo "make signoff      the flow to GDS, the whole sign-off and the project's own checks"
+	@echo "make signoff      the flow to GDS, both sign-off runs (closed and recovered), the own checks and the hand-off views"
 
 # Simulation of our own, outside sign-off
 $(BUILD)/sim/lanes%/obj/Vdce_tb: $(RTL_FILES) $(BENCH_FILES) $(MODELS)
@@ -63,22 +63,50 @@ signoff-early: $(BUILD)/flow/global_place/dce.odb
 lock:
 	$(SIGNOFF) lock
 
-# Whole sign-off: the flow to GDS, then the command in both modes at every
-# corner beside the project's own checks, which need only a core or two.
-# Both run to the end, and the target fails if either failed. The command
-# exits 0 on SIGNOFF OPEN, while pending items remain.
+# Whole sign-off: the flow to GDS, then three branches side by side: the
+# command on the closed database (signoff/dce.toml) in both modes at every
+# corner, the project's own checks on it, and the leakage recovery ECO
+# followed by the command on the recovered database (signoff/dce_vt.toml)
+# beside its threshold-voltage targets and the hand-off views with their
+# check. Every branch runs to its end, and the target fails if any step
+# failed. The command exits 0 on SIGNOFF OPEN, while pending items remain.
+# The two sign-off runs take SIGNOFF_SPLIT_CORES each, the own checks two
+# threads and the recovery ECO VT_THREADS, within the machine's 15 cores.
 OWN_CHECKS := flow-check-final flow-vt-mix scan-shift four-state latency-count
+SIGNOFF_SPLIT_CORES ?= 6
 
-.PHONY: own-checks flow-check-final
+.PHONY: own-checks flow-check-final recovery-checks
 signoff: flow-final
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(SIGNOFF) run signoff/dce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dce \
+	$(SIGNOFF) run signoff/dce.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SPLIT_CORES) --out $(BUILD)/signoff/dce \
 		>$(BUILD)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory own-checks THREADS=2 >$(BUILD)/logs/own-checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory own-checks THREADS=2 >$(BUILD)/logs/own-checks.log 2>&1 & own_pid=$$!; \
+	$(MAKE) --no-print-directory recovery-checks >$(BUILD)/logs/recovery.log 2>&1 || status=1; \
+	wait $$own_pid || status=1; \
 	wait $$signoff_pid || status=1; \
+	echo "=== own checks on the closed database"; \
 	grep -E '^(pass|FAIL|PASS|[0-9]+ passed)' $(BUILD)/logs/own-checks.log; \
-	tail -n 30 $(BUILD)/logs/signoff.log; \
+	echo "=== recovery ECO, its targets and the hand-off views"; \
+	grep -E '^(pass|FAIL|[0-9]+ passed)' $(BUILD)/logs/recovery.log; \
+	echo "=== signoff/dce.toml"; tail -n 30 $(BUILD)/logs/signoff.log; \
+	echo "=== signoff/dce_vt.toml"; tail -n 30 $(BUILD)/logs/signoff-vt.log; \
+	exit $$status
+
+# The recovered database's branch of the whole sign-off
+RECOVERY_STEPS := flow-vt-targets handoff handoff-check
+recovery-checks: flow-vt-recovery
+	@status=0; \
+	$(SIGNOFF) run signoff/dce_vt.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SPLIT_CORES) --out $(BUILD)/signoff/dce_vt \
+		>$(BUILD)/logs/signoff-vt.log 2>&1 & vt_pid=$$!; \
+	pass=0; fail=0; \
+	for step in $(RECOVERY_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); echo "pass  $$step"; \
+		else fail=$$((fail+1)); status=1; echo "FAIL  $$step"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	wait $$vt_pid || status=1; \
 	exit $$status
 
 own-checks:

@@ -1,7 +1,8 @@
 # Leakage recovery ECO on the closed database and its threshold-voltage targets, included after flow/Makefile.inc
 
 VT_BUILD := $(FLOW_BUILD)/vt_recovery
-VT_THREADS ?= 2
+# Six threads, as in the recorded runs
+VT_THREADS ?= 6
 
 $(eval $(call flow_stamp,vt_eco,flow/vt_recovery.tcl scripts/clock_report.tcl scripts/port_registers.tcl $(FLOW_COMMON)))
 
