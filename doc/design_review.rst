@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and again while the specification was written. Each
-row is a fault shown with a concrete case. The last column names the test or run
+The plan was reviewed before any design work, from the requirements and the
+plan alone, and again while the specification was written. Each row is a
+fault shown with a concrete case. The last column names the test or run
 that covers it and, once run, its result.
 
 Review of the plan
@@ -62,14 +62,21 @@ Review of the plan
      - LVT first without the stock adder map, RVT allowed, RVT brought to 35%
        by a recovery stage after closure.
      - Threshold-voltage mix after every stage; placed timing at SS. Run3:
-       0.03% SLVT and -3.9 ps at SS after detailed placement.
+       0.03% SLVT and -3.9 ps at SS after detailed placement. Run10: at most
+       0.7% SLVT at every stage and setup +7.0 ps at SS at sign-off; the
+       recovery ECO then brought RVT to 97.5% with setup and hold met at SS,
+       TT and FF (run10 recovery record).
    * - DR6
      - The size table left out window storage and about 5,200 hold buffers at
        the SRAM inputs.
      - major
      - Size restated as placed cells; ``LANES`` chosen among 3 and 4.
      - Cell count per unit at the first synthesis and placed cells: 112,100
-       synthesized and 111,587 placed (run3), still twice the plan; open.
+       synthesized and 111,587 placed (run3), twice the first plan's 50,000.
+       The plan was corrected to the trial synthesis, about 112,000 cells at
+       four lanes, with the difference stated by unit in the specification.
+       Run10: 111,962 synthesized and 125,054 placed (fill and taps aside);
+       sign-off ``size`` and ``placement`` pass.
    * - DR7
      - The later lane group of each test read reaches the output register one
        cycle later than the table showed.
@@ -313,8 +320,13 @@ the work started. These are the faults it showed, each with its case.
        time and peak memory is recorded so that a run can be planned.
      - Run6 and run10: ``make signoff`` ran the sign-off command and the own
        checks side by side on the final database (39 and 38 minutes on 12
-       cores), after the flow had been built stage by stage. Not yet run from
-       a fresh clone at the start of a session.
+       cores), after the flow had been built stage by stage. Since 8f70205
+       the target also runs the recovery ECO and the recovered database's
+       sign-off, beside the first. Run11, from a fresh clone at the opening
+       of a session: 2 h 18 min to the end of the detailed route, then two
+       DRT-1231 stops of the ECO's router of about 50 minutes each, and the
+       run was stopped before the final stage (run11 record). Open: a whole
+       run has not been completed in one session.
    * - CR5
      - Hold closed at +0.35 ps leaves no margin for the chip's flat timing,
        in which a block's hold reads 4 to 6 ps worse than alone.

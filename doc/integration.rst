@@ -13,9 +13,11 @@ specified in *Die compare engine: interface*, and the floorplan and clocking in
 Run10's closed database passed sign-off, and the views are built from its
 leakage-recovered database (run10 recovery), which was signed off again with
 its placement, wires and clock tree frozen. Figures below name the run that
-produced them. Those from "run6's final database" come from an earlier trial
-of ``make handoff`` and ``make handoff-check`` on that database, before
-closure, and are kept where run10's have not been read out.
+produced them. Those of the recovered database come from ``make handoff`` and
+``make handoff-check`` on it (run10 recovery). Those from "run6's final
+database" come from an earlier trial of the same targets before closure, and
+stand where run10 kept run6's floorplan, grid and chains, or where they were
+not read out again.
 
 Views
 -----
@@ -82,12 +84,12 @@ setup and hold arcs of the inputs take the worst path for each check.
 The mode SDCs name a register as the reference for the port budgets (see
 `Clock`_). The flow's own SDCs find that register with a script of the
 sign-off tool, and the written copies name it, so the chip team can read them
-without that script. In run6's final database the functional mode counts from
-``u_compare.u_row_fetch_a.prefetch_rows[112]_reg/CLK`` and the shift mode from
-``u_result_fifo.entries[5][23]_reg/CLK``.
+without that script. In the recovered database the functional mode counts
+from ``u_compare.u_row_fetch_a.prefetch_rows[112]_reg/CLK`` and the shift
+mode from ``u_ingest_refa.run_reg/CLK`` (run10 recovery).
 
-On run6's final database the views came out as follows, with the times of
-two trials on a machine shared with other jobs.
+On the recovered database the views came out as follows (run10 recovery,
+one trial).
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +99,19 @@ two trials on a machine shared with other jobs.
      - Step time and peak memory
    * - ``dce.lef``, ``dce_vt.txt``
      - 50 kB, 292 pins (290 signals, ``VDD``, ``VSS``)
-     - 18 to 21 s, 1.0 GiB
+     - 19 s, 1.0 GiB
    * - ``dce_SS.lib``
      - 202 kB
-     - 86 to 112 s, 2.1 GiB
+     - 110 s, 2.1 GiB
    * - ``dce_FF.lib``
      - 202 kB
-     - 99 to 116 s, 2.2 GiB
+     - 134 s, 2.2 GiB
    * - ``dce_func.sdc``
      - 142 kB
-     - 94 to 124 s, 2.7 GiB
+     - 107 s, 2.7 GiB
    * - ``dce_shift.sdc``
-     - 134 kB
-     - 73 to 74 s, 2.1 GiB
+     - 128 kB
+     - 86 s, 2.1 GiB
    * - ``dce.gds``, ``dce.v``, ``dce.spef``
      - 175 MB, 25 MB, 209 MB
      - copies
@@ -119,7 +121,8 @@ Pins
 
 Every signal pin is on the north or the south edge, on M5 or M7. The table
 lists the pins of the LEF abstract of
-run6's final database, as ``make handoff-check`` reads them. Positions are the
+run6's final database, as ``make handoff-check`` reads them. Run10 and its
+recovery keep run6's floorplan and pins. Positions are the
 pins' centres along the edge, from the west corner. Streams keep their bits in
 order.
 
@@ -179,7 +182,7 @@ The floorplan script places the pins at run time: each stream as one ordered
 group, the result stream on the south edge and the rest on the north edge, on
 the vertical layers M5 and M7 with at least two tracks between pins. A rerun of
 the flow can therefore move them along their edge. The figures above hold for
-run6's layout only.
+run6's layout and the databases built on it (run10 and its recovery).
 
 The abstract obstructs M1 to M9 from x = 2.16 um to 108.179 um over the full
 height, so the chip routes no signal across the block. The block's own signals
@@ -192,7 +195,7 @@ The block's grid runs from the cell rails up to straps on M8 and M9, and these
 straps are the ``VDD`` and ``VSS`` pins of the abstract. The straps are 1.6 um
 wide at a pitch of 21.6 um per rail. M9 runs north to south, with ``VDD`` at x
 = 8.56, 30.16, 51.76, 73.36 and 94.96 um and ``VSS`` at x = 5.36, 26.96, 48.56,
-70.16 and 91.76 um (left edges, run6). M8 runs east to west, with 24 ``VDD`` and
+70.16 and 91.76 um (left edges, run6's grid, which run10 keeps). M8 runs east to west, with 24 ``VDD`` and
 25 ``VSS`` straps.
 
 The chip feeds the block from its bump array, each rail's bumps 54 um apart in
@@ -213,8 +216,8 @@ analysis:
      - 49.36 and 92.56
      - 54 to 486 in steps of 54 (9 a column)
 
-The specification's limit is a static drop of at most 3% per rail. Run6's
-sign-off measured 2.38% (16.6 mV) at 78.8 mW with these landings as ideal
+The specification's limit is a static drop of at most 3% per rail. Run6's and
+run10's sign-off measured 2.38% (16.6 mV) at 78.8 mW with these landings as ideal
 sources. Because the drops of the levels add, the chip's grid and bumps up to
 the landings may take at most the remaining 0.62% for the total to stay within
 3%. The figure counts the SRAMs at their configured powers (see `Estimates`_).
@@ -224,8 +227,9 @@ Clock
 
 ``core_clk`` drives a single tree inside the block. Its sinks are the clock
 gates and the free registers, and the SRAMs are clocked through gates of their
-own. The table gives the register clock arrivals of run6's final database
-from the model sessions, with no driving cell on the clock port.
+own. The table gives the register clock arrivals of the recovered database
+from the model sessions, with no driving cell on the clock port (run10
+recovery).
 
 .. list-table::
    :header-rows: 1
@@ -238,16 +242,16 @@ from the model sessions, with no driving cell on the clock port.
      - Model's clock tree path, min / max, rising (ps)
    * - SS
      - 27,946
-     - 416.3
-     - 443.3
-     - 564.8
-     - 408.1 / 571.3
+     - 415.9
+     - 443.1
+     - 481.7
+     - 407.7 / 546.5
    * - FF
      - 27,946
-     - 263.2
-     - 279.9
-     - 386.5
-     - 258.6 / 390.9
+     - 262.9
+     - 279.7
+     - 308.8
+     - 258.3 / 331.6
 
 A register's arrival is the midpoint of its early and late latency. The final
 stage of run6, which drives the port with a ``BUFx2`` and loads both corners
@@ -259,7 +263,8 @@ the block's mean register, and an output is valid from 0 ps until 400 ps
 before the next such edge. The block's SDCs express this with
 ``-reference_pin`` on the register nearest the mean. In the chip, the block's
 ``core_clk`` pin should therefore lead the neighbouring registers' clock by
-the mean arrival, 443.3 ps at SS and 279.9 ps at FF in run6, as a clock tree
+the mean arrival, 443.1 ps at SS and 279.7 ps at FF in the recovered
+database, as a clock tree
 sink with that insertion delay. Sign-off holds the registers on port paths
 to within 44.5 ps of the mean. In run10's sign-off the latest of them was
 37.8 ps after the mean at SS, 26.8 ps at TT and 21.7 ps at FF. Sixteen gates
@@ -272,8 +277,9 @@ ideal clock OpenSTA takes the edge to be at the block's registers and subtracts
 the models' clock tree path from the required time, the minimum for setup and
 the maximum for hold, so the budgets then count from those and not from the
 mean. ``make handoff-check`` times the block as a macro with a propagated
-clock and the budgets placed at the mean arrival. On run6's final database it
-read the following port slack, without on-chip variation:
+clock and the budgets placed at the mean arrival. On the recovered database
+it read the following port slack, without on-chip variation (run10
+recovery):
 
 .. list-table::
    :header-rows: 1
@@ -284,21 +290,21 @@ read the following port slack, without on-chip variation:
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - +54.3 ps (``s_refa_tuser[0]``)
-     - +64.2 ps (``rst_n``)
-     - +118.2 ps (``scan_out[14]``)
-     - +145.1 ps (``m_res_tuser[0]``)
+     - +78.5 ps (``s_refb_tvalid``)
+     - +95.4 ps (``scan_in[13]``)
+     - +112.1 ps (``s_refb_tready``)
+     - +167.7 ps (``m_res_tuser[0]``)
    * - FF
-     - +145.7 ps (``s_refa_tuser[0]``)
-     - +16.2 ps (``rst_n``)
-     - +265.4 ps (``s_refb_tready``)
-     - +77.2 ps (``m_res_tuser[0]``)
+     - +162.0 ps (``s_refa_tuser[0]``)
+     - +46.4 ps (``s_refa_tdata[61]``)
+     - +268.7 ps (``scan_out[14]``)
+     - +83.6 ps (``m_res_tuser[0]``)
 
 These figures judge nothing. The output hold figures use the latest
 clock-to-output delay (see `Views`_). Sign-off times the ports on the layout
-with 5% on-chip variation. On the recovered database the views' check read
-+78.5 ps of input setup (``s_refb_tvalid``) and +95.4 ps of input hold
-(``scan_in[13]``) at SS.
+with 5% on-chip variation. Run6's final database, before closure, read
++54.3 ps of input setup at SS and +16.2 ps of input hold at FF through its
+models.
 
 Hold margin for flat timing
 ---------------------------
@@ -364,15 +370,17 @@ each corner's model with it. The check compares the pins of the netlist, the
 LEF and the model, the pin edges, the ``VDD`` and ``VSS`` pins on M8 and M9,
 the arcs of every pin, and that ``check_setup`` finds no unconstrained
 endpoint. Yosys then links the netlist against the kit's Liberty at SS and
-compares its cells by threshold voltage with the database's count. On run6's
-final database every step passed in about 30 s (1.5 GiB, most of it Yosys),
-and the netlist held 51,777 LVT, 72,410 RVT and 782 SLVT cells (57.9% RVT,
-0.6% SLVT) and four SRAMs, as the database does.
+compares its cells by threshold voltage with the database's count. On the
+recovered database every step passed, and the netlist held 2,968 LVT,
+121,870 RVT and 216 SLVT cells and four SRAMs, as the database does (run10
+recovery). On run6's final database the same steps took about 30 s
+(1.5 GiB, most of it Yosys).
 
 ``make handoff-check-fails`` runs the same checks on three broken copies (the
 LEF without the pin ``m_res_tvalid``, the SS model with ``s_test_tvalid``
 renamed, and the netlist with one buffer's input pin misnamed) and must see
-each fail on its fault. It did on run6's final database.
+each fail on its fault. It did on run6's final database and on the recovered
+database.
 
 Not checked here: the GDS against the LEF (sign-off's DRC and LVS judge the
 GDS), the models' arcs against flat timing of the netlist with SPEF, and the

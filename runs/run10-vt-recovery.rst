@@ -122,6 +122,28 @@ mW closed). The run was made without ``--record``, so the command found no
 database is not signed off until a run with ``--record`` is made and its rows
 committed.
 
+Sign-off with ``--record``
+--------------------------
+
+``signoff run signoff/dce_vt.toml --record -j 14`` was then made on the same
+recovered database, from a checkout at commit 8f70205 (39 minutes, nothing
+else running):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 594 s
+    PASS  slack        36 of 36 items passed, 625 s
+    PASS  frozen       24 of 24 items passed, 638 s
+    PASS  clocks       10 of 10 items passed, 1361 s
+    PASS  routing      6 of 6 items passed, 2359 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dce_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +5.0, +77.1 and +110.6 ps at SS, TT and FF in the functional mode; hold
++27.4, +13.4 and +6.4 ps in both modes; port register skew 38.2, 27.0 and
+21.8 ps (limit 44.5 ps); register clock slew 42.1 ps at TT; power 77.5 mW.
+The 16 ``dce_vt`` rows of ``runs/signoff.csv`` come from this run.
+
 Hand-off views
 --------------
 

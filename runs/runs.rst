@@ -150,7 +150,8 @@ fillers.
    * - run10 recovery
      - 88cfb09
      - leakage recovery ECO on run10's closed database, GDS, whole sign-off
-       of ``dce_vt`` (fails on ``record`` only), hand-off views
+       of ``dce_vt`` (fails on ``record`` only; ``SIGNOFF PASS`` when run
+       again with ``--record`` at 8f70205), hand-off views
      - +5.0
      - 0
      - +27.4 / +6.4
@@ -159,6 +160,18 @@ fillers.
      - 125,054
      - 54,760
      - `run10-vt-recovery.rst <run10-vt-recovery.rst>`_
+   * - run11
+     - 8f70205
+     - whole ``make signoff`` from a fresh clone; stopped in the ECO's
+       detailed route after two DRT-1231 stops
+     - -21.4 (ECO view, before repair)
+     - not timed
+     - not timed
+     - 0
+     - 0 (detailed route stage)
+     - not counted
+     - 54,760
+     - `run11-release.rst <run11-release.rst>`_
 
 First synthesis
 ---------------

@@ -10,9 +10,12 @@ block is built in ASAP7 at 1.125 GHz (889 ps) with four SRAM macros.
 
 <img src="runs/run10-routed.png" alt="Routed layout: signal wires on M2 to M7 over a tall block, SRAM column on the west edge" height="400">
 
-*Routed layout of run10 (flow of 8d7b814), drawn from its GDS: signal wires
-on M2 to M7 and the M5 to M7 straps of the power grid. The SRAMs in the west
-column have no layout in the kit and show only their labels.*
+*Routed layout of run10 (flow of 8d7b814), drawn from its GDS by
+`scripts/routed_picture.py`: signal wires on M2 to M7 and the M5 to M7 straps
+of the power grid. The SRAMs in the west column have no layout in the kit and
+show only their labels. The leakage-recovered database, whose metal is frozen
+to run10's, draws the same picture: the script gave a byte-identical PNG from
+its GDS.*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and transfers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -25,20 +28,26 @@ The closed database of run10 is **signed off**: `signoff run
 signoff/dce.toml`, in both modes at every corner, ended `SIGNOFF PASS` with
 no pending row ([runs/run10-closure.rst](runs/run10-closure.rst)). The
 leakage recovery ECO then brought it to 97.5% RVT, and `signoff run
-signoff/dce_vt.toml` on the recovered database, with placement, pins,
-outline, clock tree and every metal layer frozen, passed 29 checks,
-including `frozen`, `slack`, `clocks` and `electrical`, but ended `SIGNOFF
-FAIL` on `record`: the run was not made with `--record`, so
-`runs/signoff.csv` has no `dce_vt` rows yet, and the recovered database is
-not signed off until that run is made
-([runs/run10-vt-recovery.rst](runs/run10-vt-recovery.rst)). The hand-off views
-were built from the recovered database and read by their consumer check.
-Release 1.0 is not made: the whole run from a fresh clone in one session has
-not been done.
+signoff/dce_vt.toml --record` on the recovered database, with placement,
+pins, outline, clock tree and every metal layer frozen, ended `SIGNOFF PASS
+dce_vt` with 29 checks passed, `frozen` among them: the recovered database
+is **signed off** too ([runs/run10-vt-recovery.rst](runs/run10-vt-recovery.rst)).
+The hand-off views were built from the recovered database and read by their
+consumer check.
+
+**Release 1.0 is not made.** Its run, the whole `make signoff` from a fresh
+clone at the opening of a session (run11, commit 8f70205), reached the end
+of the detailed route in 2 h 18 min, and then the ECO's router stopped twice
+with DRT-1231 on scan inputs of the test ingest that the ECO had not
+touched, about 50 minutes each time. The run was stopped before the final
+stage to land within the session ([runs/run11-release.rst](runs/run11-release.rst)).
+The same run also showed that the flow does not repeat bit for bit from the
+clock tree stage on: the detailed placer's mirroring step mirrored one cell
+fewer than in the earlier build of the same inputs.
 
 Run10 is the timing ECO and final stage of the flow of 8d7b814 on run6's
 routed database (synthesis to detailed route of e9e30c4, RTL of d1280dc,
-whose inputs are unchanged). The ECO now gives the late free registers leaf
+whose inputs are unchanged). The ECO gives the late free registers leaf
 buffers of their own on the extracted arrivals, delays the clock of the
 ingest gates whose input paths are short, within the port window, and reads
 the parasitics and the port budgets as sign-off does
@@ -46,12 +55,14 @@ the parasitics and the port budgets as sign-off does
 [runs/run10-closure.rst](runs/run10-closure.rst)).
 
 The figures come from run10's sign-off run on the flow of commit 8d7b814
-(`make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`, figures recorded in
-`runs/signoff.csv` in commit d916d25). The recovery rows come from the
-recovery run on the flow of 88cfb09 and its `dce_vt` sign-off, recorded in
-commit d2cebf1. Closed: every sign-off check of the closed database. Open:
-the `dce_vt` sign-off's `record` check, the fresh-clone `make signoff`, and
-release 1.0 (see the open items below).
+(`make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` as the target stood
+then, figures recorded in `runs/signoff.csv` in commit d916d25). The recovery
+rows come from the recovery run on the flow of 88cfb09 (commit d2cebf1) and
+from its `dce_vt` sign-off with `--record`, made again on the same database
+at commit 8f70205 (the `dce_vt` rows of `runs/signoff.csv`, committed with
+this README). Closed: every sign-off check of the closed database and of the
+recovered database. Open: release 1.0 and
+the whole run from a fresh clone (see the open items below).
 
 | Target | Limit | Measured (run10) | Source | State |
 |---|---|---|---|---|
@@ -110,19 +121,28 @@ It ends with a line `N passed, N failed`.
 
     make signoff
 
-builds the flow from synthesis to GDS (`make flow-final`), then runs the whole
-sign-off (`signoff run signoff/dce.toml`, both modes, every corner) and, beside
-it, the project's own checks: the floorplan check on the final database, the
+builds the flow from synthesis to GDS (`make flow-final`), then runs three
+branches side by side: the whole sign-off of the closed database
+(`signoff run signoff/dce.toml`, both modes, every corner); the project's own
+checks on it (the floorplan check on the final database, the
 threshold-voltage mix of every stage, the scan shift through all 16 chains
-with its `scan_en` protocol, the four-state reset run and the latency register
-count. Both run to the end, and the target fails if either failed; their logs
-go to `build/logs/`. `make signoff SIGNOFF_FLAGS=--record` also writes the
-run's figures to `runs/signoff.csv`. Each stage's wall time and peak memory
-goes to `build/flow/usage.txt`. In run6 the flow took about 3 h 40 min at 8
-threads, with the detailed route (93 minutes, 44.6 GiB) and the ECO (54
-minutes, 45.5 GiB) needing the machine's memory to themselves, so the machine
-needs swap. In run10 the ECO took 56 minutes (44.8 GiB) and the final stage 8,
-and the sign-off run 38 minutes on 12 cores beside the own checks.
+with its `scan_en` protocol, the four-state reset run and the latency
+register count); and the leakage recovery ECO, followed by the sign-off of
+the recovered database (`signoff run signoff/dce_vt.toml`) beside its RVT and
+SLVT targets, the hand-off views and their check. Every branch runs to its
+end, and the target fails if any step failed; the logs go to `build/logs/`.
+`make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to
+`runs/signoff.csv`. Each stage's wall time and peak memory goes to
+`build/flow/usage.txt`.
+
+In run11, from a fresh clone, the flow took 2 h 18 min to the end of the
+detailed route (83 minutes and 44.7 GiB of it), on 8 threads. The ECO took
+56 minutes (44.8 GiB) in run10, the final stage 8, and the sign-off of the
+closed database 38 minutes on 12 cores; the recovery ECO took 15 minutes
+(5.5 GiB). The detailed route and the ECO need the machine's 48 GB to
+themselves, so the machine needs swap. A whole run without a router stop is
+estimated at about 4 h 40 min; each DRT-1231 stop of the ECO's router costs
+about 50 minutes more ([runs/run11-release.rst](runs/run11-release.rst)).
 
 Other targets: `make sim` (the twelve testbench runs at four lanes),
 `make sim-lanes3` (the same at three lanes, outside sign-off; 2.91 pixels a
@@ -143,24 +163,37 @@ handoff-check` reads each of them as the chip will
 ([doc/integration.rst](doc/integration.rst)).
 
 CI runs `bash .ci/run`, which installs pytest, checks that the tools are
-present and runs `make ci`. It passed on commit d7e389d in a fresh clone with
-an empty HOME (1,186 s). Later commits had not run in CI when this was
+present and runs `make ci`. It passed on commit 8e8639e in a fresh clone with
+an empty HOME (1,134 s). Later commits had not run in CI when this was
 written.
 
 ## Open items and known weaknesses
 
-- The recovered database's sign-off ended `SIGNOFF FAIL` on `record` alone,
-  since it ran without `--record`; it must be run again with it.
-- Release 1.0 is not made. It needs the main flow, the recovery, both
-  sign-off configurations and every own check from one fresh-clone
-  `make signoff`, which does not yet run the recovery or its sign-off.
-- `make signoff` has not yet run from a fresh clone at the start of a session.
-  Run10's sign-off ran on a flow whose stages up to the detailed route were
-  built in the previous session (run6) and whose ECO and final stage ran in
-  this one.
-- Hold at FF is +5.2 ps after routing, 0.8 ps short of the 6 ps margin that
-  the ECO repairs to before its reroute, so the chip's flat timing has less
-  than the planned room at FF (design review, CR5).
+- Release 1.0 is not made: the whole `make signoff` from a fresh clone
+  (run11) stopped in the ECO's detailed route on two DRT-1231 stops, each on
+  a scan input pin (`SI`) of a test ingest flop on a net that the ECO had not
+  touched, and was stopped before the final stage. The ECO's answer to such a
+  stop, removing that net's wires and routing again, found a new pin each
+  time, and costs about 50 minutes an attempt. The cause of the missing
+  access point was not found.
+- The flow does not repeat bit for bit: up to the scan stage run11's
+  databases had the SHA-1 of the earlier build of the same inputs, but the
+  clock tree stage's mirroring step (`optimize_mirroring`) mirrored 41,850
+  cells against 41,851, and the builds part from there (global route's setup
+  estimate at SS -25.6 against -8.7 ps). A fresh clone therefore builds a
+  database like run10's, not run10's, and its sign-off is not yet known.
+- The signed-off databases (run10 and its recovery) were built across two
+  sessions from the committed inputs, stage by stage, not in one run. The
+  ECO's router met no DRT-1231 stop on run10's route.
+- The `make signoff` target with its three branches side by side has run
+  only as far as the ECO (run11). Its orchestration was tried on the built
+  databases with a stand-in for the sign-off command, once passing and once
+  failing, but the two sign-off runs have not yet run side by side on 6
+  cores each, so their time that way is an estimate.
+- Hold at FF is +5.2 ps in the closed database, 0.8 ps short of the 6 ps
+  margin that the ECO repairs to before its reroute, so the chip's flat
+  timing has less than the planned room at FF (design review, CR5). The
+  recovered database, which is the one handed off, reads +6.4 ps at FF.
 - Sixteen clock gates of the reference ingests take their clock through a
   buffer chain that the ECO adds, so that their registers capture input paths
   later. Their registers stand up to 37.8 ps after the mean at SS (limit
