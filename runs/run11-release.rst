@@ -125,8 +125,12 @@ up to the detailed route were run again on this run's routed database, with
 the database written before routing, and gave the same 1,201 nets. Both flops
 keep the place and orientation that they had after the detailed route stage,
 with the same neighbours apart from fill, and both have their ``SI`` pin at
-x = 48.947 um, in rows 35 um apart. Why the router found no access point for
-those pins in its third pass was not established.
+x = 48.947 um, in rows 35 um apart. OpenROAD's ``pin_access`` alone, run
+on that database before routing (8 threads, about 12 minutes), gave every
+signal pin of both flops, ``SI`` included, one preferred access point. So the
+placement alone does not take the access away. It is lost during the
+router's passes, with the unchanged nets' wires in place. Why that happens
+was not established.
 
 What this run decided
 ---------------------

@@ -174,8 +174,9 @@ written.
   a scan input pin (`SI`) of a test ingest flop on a net that the ECO had not
   touched, and was stopped before the final stage. The ECO's answer to such a
   stop, removing that net's wires and routing again, found a new pin each
-  time, and costs about 50 minutes an attempt. The cause of the missing
-  access point was not found.
+  time, and costs about 50 minutes an attempt. OpenROAD's `pin_access` on
+  the database before routing gives both pins an access point, so they lose
+  it during the router's passes. The cause was not found.
 - The flow does not repeat bit for bit: up to the scan stage run11's
   databases had the SHA-1 of the earlier build of the same inputs, but the
   clock tree stage's mirroring step (`optimize_mirroring`) mirrored 41,850
