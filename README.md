@@ -191,6 +191,11 @@ written.
   databases with a stand-in for the sign-off command, once passing and once
   failing, but the two sign-off runs have not yet run side by side on 6
   cores each, so their time that way is an estimate.
+- The size limit in `signoff/dce.limits.toml` is 100,000 cells, and the size
+  check allows 1.5 times that (150,000). That figure is neither the
+  specification's first estimate (about 50,000) nor the plan corrected to the
+  trial synthesis (about 112,000). The file is kept as locked. The design is
+  judged against the plan: 111,962 cells synthesized.
 - Hold at FF is +5.2 ps in the closed database, 0.8 ps short of the 6 ps
   margin that the ECO repairs to before its reroute, so the chip's flat
   timing has less than the planned room at FF (design review, CR5). The
