@@ -669,10 +669,17 @@ puts "[expr {[dict size $touched] + [dict size $rewired]}] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # Route and fill
-# The router can stop on a pin with no access point on a net that the ECO did
-# not touch (DRT-1231, after 65 minutes in run4). Such a net loses its wires
-# too, and the router starts again.
-for {set attempt 0} {$attempt < 4} {incr attempt} {
+# The router can stop on a pin with no access point inside a routing window,
+# on a net that the ECO did not touch (DRT-1231: after 65 minutes in run4;
+# twice in run11, on scan inputs of ingest registers, in the third
+# routing pass about 52 minutes into each attempt). Removing the named
+# net's wires let the next attempt stop on another pin in run11, so a stop
+# takes every signal wire instead, and the router starts once more from the
+# guides alone, as the routing stage does (83 minutes in run11). Pin access
+# in the ECO can differ from the routing stage's for cells that the ECO did
+# not change, and an old wire can then meet its pin away from every access
+# point; this cause is not confirmed.
+for {set attempt 0} {$attempt < 2} {incr attempt} {
   utl::redirectStringBegin
   set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -save_guide_updates -verbose 1} message]
   set log [utl::redirectStringEnd]
@@ -682,33 +689,20 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   }
   set pins [concat [regexp -all -inline {Pin (\S+) does not have access point} $log] \
     [regexp -all -inline {No access point for (\S+) \(} $log]]
-  if {![llength $pins]} {
+  if {![llength $pins] || $attempt > 0} {
     utl::error FLW 71 "detailed_route failed: $message"
   }
   foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 73 "no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "wires of [$net getName] removed for $pin"
+    puts "detailed_route stopped on $pin"
   }
-
-  # A third miss takes every signal wire, and the router starts from the
-  # guides alone.
-  if {$attempt == 2} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
-    puts "every signal wire removed"
   }
+  puts "every signal wire removed ($count nets)"
 }
 if {$failed} {
   utl::error FLW 72 "detailed_route failed after $attempt attempts"
