@@ -1,6 +1,6 @@
 # Extraction, final timing and views of dce
 source [file dirname [info script]]/common.tcl
-open_stage final eco
+open_stage final eco_swap
 set ::clock_tree_built 1
 read_constraints
 set_cell_limits
