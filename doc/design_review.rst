@@ -325,8 +325,14 @@ the work started. These are the faults it showed, each with its case.
        sign-off, beside the first. Run11, from a fresh clone at the opening
        of a session: 2 h 18 min to the end of the detailed route, then two
        DRT-1231 stops of the ECO's router of about 50 minutes each, and the
-       run was stopped before the final stage (run11 record). Open: a whole
-       run has not been completed in one session.
+       run was stopped before the final stage (run11 record). Run12, from a
+       fresh clone at the opening of a session: 2 h 41 min to the end of
+       the detailed route, the ECO in 62 minutes without a stop, then a
+       setup miss at SS in the final stage; run13 added the setup swap stage
+       on the same build folder and ran the swap stage, the final stage and
+       both sign-off branches in 91 minutes (run12 and run13 record).
+       The whole run, from a fresh clone to both verdicts, comes to about
+       5 h 15 min, within a session, but was not made in one piece.
    * - CR5
      - Hold closed at +0.35 ps leaves no margin for the chip's flat timing,
        in which a block's hold reads 4 to 6 ps worse than alone.

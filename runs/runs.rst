@@ -172,6 +172,32 @@ fillers.
      - not counted
      - 54,760
      - `run11-release.rst <run11-release.rst>`_
+   * - run12
+     - 053eb0c
+     - whole ``make signoff`` from a fresh clone, no router stop; the
+       closed database's sign-off failed ``slack`` (setup at SS), and the
+       run was stopped with the sign-off branches part way
+     - -4.5
+     - -0.008
+     - +15.4 / +4.9
+     - 0
+     - 0 (router)
+     - 125,052
+     - 54,760
+     - `run12-release.rst <run12-release.rst>`_
+   * - run13
+     - 5dc39e5
+     - run12's clone pulled to add the setup swap stage; ``make signoff``:
+       swap stage, final stage, ``SIGNOFF PASS dce`` (27 checks) and, on
+       the recovered database, ``SIGNOFF PASS dce_vt`` (28); release 1.0
+     - +7.6
+     - 0
+     - +15.1 / +4.9
+     - 0 (run12's global route)
+     - 0 (deck, 258 rules)
+     - 125,052
+     - 54,760
+     - `run12-release.rst <run12-release.rst>`_
 
 First synthesis
 ---------------

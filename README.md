@@ -8,14 +8,12 @@ pixel, its difference from the median of the three dies with a defect flag.
 Sixteen engines side by side cover a 4,096-pixel swath at 72 Gpixel/s. The
 block is built in ASAP7 at 1.125 GHz (889 ps) with four SRAM macros.
 
-<img src="runs/run10-routed.png" alt="Routed layout: signal wires on M2 to M7 over a tall block, SRAM column on the west edge" height="400">
+<img src="runs/run13-routed.png" alt="Routed layout: signal wires on M2 to M7 over a tall block, SRAM column on the west edge" height="400">
 
-*Routed layout of run10 (flow of 8d7b814), drawn from its GDS by
-`scripts/routed_picture.py`: signal wires on M2 to M7 and the M5 to M7 straps
-of the power grid. The SRAMs in the west column have no layout in the kit and
-show only their labels. The leakage-recovered database, whose metal is frozen
-to run10's, draws the same picture: the script gave a byte-identical PNG from
-its GDS.*
+*Routed layout of the release's leakage-recovered database (run13, commit
+5dc39e5), drawn from its GDS by `scripts/routed_picture.py`: signal wires on
+M2 to M7 and the M5 to M7 straps of the power grid. The SRAMs in the west
+column have no layout in the kit and show only their labels.*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and transfers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -24,66 +22,76 @@ to place the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The closed database of run10 is **signed off**: `signoff run
-signoff/dce.toml`, in both modes at every corner, ended `SIGNOFF PASS` with
-no pending row ([runs/run10-closure.rst](runs/run10-closure.rst)). The
-leakage recovery ECO then brought it to 97.5% RVT, and `signoff run
-signoff/dce_vt.toml --record` on the recovered database, with placement,
-pins, outline, clock tree and every metal layer frozen, ended `SIGNOFF PASS
-dce_vt` with 29 checks passed, `frozen` among them: the recovered database
-is **signed off** too ([runs/run10-vt-recovery.rst](runs/run10-vt-recovery.rst)).
-The hand-off views were built from the recovered database and read by their
-consumer check.
+**Release 1.0** is the design and flow of commit 5dc39e5, recorded with this
+README. Its databases were built from a clone of the repository by `make
+signoff SIGNOFF_FLAGS=--record` and are **signed off**:
 
-**Release 1.0 is not made.** Its run, the whole `make signoff` from a fresh
-clone at the opening of a session (run11, commit 8f70205), reached the end
-of the detailed route in 2 h 18 min, and then the ECO's router stopped twice
-with DRT-1231 on scan inputs of the test ingest that the ECO had not
-touched, about 50 minutes each time. The run was stopped before the final
-stage to land within the session ([runs/run11-release.rst](runs/run11-release.rst)).
-The same run also showed that the flow does not repeat bit for bit from the
-clock tree stage on: the detailed placer's mirroring step mirrored one cell
-fewer than in the earlier build of the same inputs.
+- the closed database: `signoff run signoff/dce.toml`, in both modes at every
+  corner, ended `SIGNOFF PASS` (27 checks passed, no pending row);
+- the leakage-recovered database, the one handed off (97.6% RVT, 0.3% SLVT):
+  `signoff run signoff/dce_vt.toml`, with placement, pins, outline, clock tree
+  and every metal layer frozen to the closed database, ended `SIGNOFF PASS
+  dce_vt` (28 checks passed, `frozen` among them);
+- the own checks on the closed database passed (5 of 5), and the recovery
+  branch's RVT and SLVT targets, hand-off views and their consumer check
+  passed (3 of 3).
 
-Run10 is the timing ECO and final stage of the flow of 8d7b814 on run6's
-routed database (synthesis to detailed route of e9e30c4, RTL of d1280dc,
-whose inputs are unchanged). The ECO gives the late free registers leaf
-buffers of their own on the extracted arrivals, delays the clock of the
-ingest gates whose input paths are short, within the port window, and reads
-the parasitics and the port budgets as sign-off does
-([runs/run7-eco.rst](runs/run7-eco.rst),
-[runs/run10-closure.rst](runs/run10-closure.rst)).
+The release came in two runs on one clone
+([runs/run12-release.rst](runs/run12-release.rst)). Run12 started from a
+fresh clone of 053eb0c with an empty build folder at the opening of a
+session and went through the flow and the ECO without a router stop, but the
+final stage read setup -4.5 ps at SS on three input paths of reference B,
+and the closed database's sign-off failed `slack`. The miss came from a
+buffer that the ECO's electrical repair put on an input wire whose routed
+load it could not see. Run13 pulled 5dc39e5, which adds a setup swap stage
+on the extracted wires between the ECO and the final stage, into the same
+clone and ran `make signoff SIGNOFF_FLAGS=--record` again: the stages up to
+the ECO were kept, their inputs being unchanged, and the swap stage moved
+five cells one flavour faster (setup +7.9 ps at SS, hold unchanged).
 
-The figures come from run10's sign-off run on the flow of commit 8d7b814
-(`make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` as the target stood
-then, figures recorded in `runs/signoff.csv` in commit d916d25). The recovery
-rows come from the recovery run on the flow of 88cfb09 (commit d2cebf1) and
-from its `dce_vt` sign-off with `--record`, made again on the same database
-at commit 8f70205 (the `dce_vt` rows of `runs/signoff.csv`, committed with
-this README). Closed: every sign-off check of the closed database and of the
-recovered database. Open: release 1.0 and
-the whole run from a fresh clone (see the open items below).
+Earlier, run10 (the ECO and final stage of 8d7b814 on run6's routed
+database) and its recovery were signed off the same way, built stage by
+stage across sessions ([runs/run10-closure.rst](runs/run10-closure.rst),
+[runs/run10-vt-recovery.rst](runs/run10-vt-recovery.rst)).
 
-| Target | Limit | Measured (run10) | Source | State |
+The figures below come from run13's two sign-off runs (commit 5dc39e5, rows
+of `runs/signoff.csv` recorded by `--record` and committed with this README)
+and from its recovery stage. Closed: every sign-off check of both databases
+of the release. Open: the items listed below.
+
+| Target | Limit | Measured (run13) | Source | State |
 |---|---|---|---|---|
-| Clock | 889 ps (1.125 GHz) | setup +7.0 ps at SS, +75.7 ps at TT, +109.1 ps at FF in func mode; extracted parasitics and 5% OCV | sign-off `slack` | met |
-| Hold at SS, TT and FF | no negative slack, and 6 ps of margin in the flow | +15.1 ps at SS, +9.9 ps at TT, +5.2 ps at FF, in both modes | sign-off `slack` | met; margin 0.8 ps short at FF |
-| Input / output delay | 356 / 400 ps from the mean clock arrival | in the SDC; port registers at most 37.8 ps from the mean at SS, 26.8 ps at TT and 21.7 ps at FF (limit 44.5 ps), 0 of 871 over | sign-off `sdc`, `clocks` | met |
+| Clock | 889 ps (1.125 GHz) | setup +7.6 ps at SS, +80.5 ps at TT, +114.3 ps at FF in func mode; extracted parasitics and 5% OCV | sign-off `slack` | met |
+| Hold at SS, TT and FF | no negative slack, and 6 ps of margin in the flow | +15.1 ps at SS, +9.5 ps at TT, +4.9 ps at FF, in both modes | sign-off `slack` | met; margin 1.1 ps short at FF |
+| Input / output delay | 356 / 400 ps from the mean clock arrival | in the SDC; port registers at most 38.5 ps from the mean at SS, 25.6 ps at TT and 19.7 ps at FF (limit 44.5 ps), 0 of 871 over | sign-off `sdc`, `clocks` | met |
 | Clock slew | 60 ps at TT | 42.7 ps at TT, the worst of 27,946 register clock pins | sign-off `clocks` | met |
 | Electrical | Liberty's slew and capacitance limits | no pin over, at any corner in either mode | sign-off `electrical` | met |
 | Throughput | 1 pixel per lane per cycle (0.99 at least) | 4.0 pixels a cycle at 4 lanes (4.5 Gpixel/s) | sign-off `goals`, bench run `workload` | met |
 | Latency, test-store read to output register | at most 12 cycles | 11 for the later lane group | `make latency-count` on the final netlist, RTL assertion | met |
-| Static IR drop | at most 3% per rail | 2.38% on VSS (16.6 mV) and 1.73% on VDD (12.1 mV) at 78.8 mW, fed at the bump points | sign-off `ir` | met |
-| SLVT share | at most 25% of cells at every step | at most 0.7% (906 cells, final), 0.2% after recovery | `scripts/vt_mix.tcl`, every stage | met |
-| RVT share at hand-off | at least 35% | 97.5% after the recovery ECO (57.8% in the closed database) | `make flow-vt-targets`, recovery stage | met |
-| Leakage at TT | recovered by Vt swaps | standard cells 125.6 to 28.8 uW (-77%); about 544 uW with the SRAMs' typical-view figure, an estimate | recovery stage | done |
-| Size | about 112,000 cells at four lanes (planned at 50,000 before trial synthesis); the sign-off bar is 150,000 | 111,962 synthesized, 125,054 placed (fill and taps aside) | sign-off `size`, `placement` | met |
+| Static IR drop | at most 3% per rail | 2.38% on VSS (16.6 mV) and 1.74% on VDD (12.1 mV) at 78.8 mW, fed at the bump points | sign-off `ir` | met |
+| SLVT share | at most 25% of cells at every step | at most 0.7% (923 cells, swap and final stages), 0.3% after recovery | `scripts/vt_mix.tcl`, every stage | met |
+| RVT share at hand-off | at least 35% | 97.6% after the recovery ECO (57.8% in the closed database) | `make flow-vt-targets`, recovery stage | met |
+| Leakage at TT | recovered by Vt swaps | standard cells 125.8 to 30.1 uW (-76%); about 546 uW with the SRAMs' typical-view figure, an estimate | recovery stage | done |
+| Size | about 112,000 cells at four lanes (planned at 50,000 before trial synthesis); the sign-off bar is 150,000 | 111,962 synthesized, 125,052 placed (fill and taps aside) | sign-off `size`, `placement` | met |
 | Outline | frozen: core 104.652 x 523.260 um, die 108.972 x 527.580 um (at most 57,500 um2) | as frozen, set as fixed numbers in `flow/settings.tcl` | sign-off `placement`, `scripts/check_floorplan.tcl` | met (die 57,491 um2) |
-| Routing, DRC, LVS | signals on M1 to M7, no violation | 0 router violations, 0 opens and shorts on 126,305 signal nets, 731,525 um of wire; 0 deck violations on 117 of 583 windows; LVS traced to the cells' pins, every port labelled | sign-off `routing`, `drc`, `lvs` | met |
-| Global route overflow | none | 0, before and after the stage's repair (run6's global route, which run10 builds on) | `flow/global_route.tcl`, router's summary | met |
+| Routing, DRC, LVS | signals on M1 to M7, no violation | 0 router violations, 0 opens and shorts on 126,303 signal nets, 731,386 um of wire; 0 deck violations (258 rules, on the windows that the command samples); LVS traced to the cells' pins, every port labelled | sign-off `routing`, `drc`, `lvs` | met |
+| Global route overflow | none | 0, before and after the stage's repair (run12's global route, which run13 builds on) | `flow/global_route.tcl`, router's summary | met |
 | Scan | 16 chains within one flop; `scan_en` protocol kept | 16 chains of 1,746 to 1,747 flops, cut by clock leaf after the tree; shift through all of them passes on the final netlist, with the protocol kept at its 3 changes | `make scan-shift` | met |
 | Four-state reset | no control output unknown after reset | passes on the final netlist | `make four-state` | met |
 | Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 99.64% lines, 99.46% branches; 28 of 30 and 20 of 20, the survivors proved (`make proofs`) | sign-off `coverage`, `mutants` | met |
+
+The recovered database's own figures (run13, `dce_vt`): setup +5.0, +77.3 and +112.7 ps and hold +27.8, +14.5 and +6.9 ps at SS, TT and FF; port registers at most 38.8, 25.9 and 19.7 ps from the mean; clock slew 42.1 ps at TT; IR drop 2.36% (VSS) and 1.69% (VDD) at 77.5 mW.
+
+### Release 1.0
+
+- Version 1.0, the design and flow of commit 5dc39e5 (runs 12 and 13).
+- Hand-off views: `make signoff` builds them on its way, or, on a built
+  closed database, `make flow-vt-recovery handoff handoff-check`. They land
+  in `build/handoff/`: `dce.gds`, `dce.lef`, `dce_SS.lib` and `dce_FF.lib`
+  (each with its clock report), `dce.v`, `dce.spef`, `dce_func.sdc` and
+  `dce_shift.sdc`, and the Vt report `dce_vt.txt`, listed in
+  `contents.txt`. They are built, not committed; what they rest on is in
+  [doc/integration.rst](doc/integration.rst).
 
 ### RTL freeze
 
@@ -135,21 +143,22 @@ end, and the target fails if any step failed; the logs go to `build/logs/`.
 `runs/signoff.csv`. Each stage's wall time and peak memory goes to
 `build/flow/usage.txt`.
 
-In run11, from a fresh clone, the flow took 2 h 18 min to the end of the
-detailed route (83 minutes and 44.7 GiB of it), on 8 threads. The ECO took
-56 minutes (44.8 GiB) in run10, the final stage 8, and the sign-off of the
-closed database 38 minutes on 12 cores; the recovery ECO took 15 minutes
-(5.5 GiB). The detailed route and the ECO need the machine's 48 GB to
-themselves, so the machine needs swap. A whole run without a router stop is
-estimated at about 4 h 40 min; each DRT-1231 stop of the ECO's router costs
-about 50 minutes more ([runs/run11-release.rst](runs/run11-release.rst)).
+In run12, from a fresh clone, the flow took 2 h 41 min to the end of the
+detailed route (96 minutes and 44.8 GiB of it), on 8 threads; the ECO took
+62 minutes (46.1 GiB), the setup swap stage 5 and the final stage 8. In
+run13 the two sign-off branches then took 77 minutes side by side. The
+detailed route and the ECO need the machine's 48 GB to themselves, so the
+machine needs swap. A whole run without a router stop comes to about
+5 h 15 min; a DRT-1231 stop of the ECO's router would add about 50
+minutes and a whole detailed route
+([runs/run12-release.rst](runs/run12-release.rst)).
 
 Other targets: `make sim` (the twelve testbench runs at four lanes),
 `make sim-lanes3` (the same at three lanes, outside sign-off; 2.91 pixels a
 cycle, 32/33 of a pixel per lane per cycle by design), `make model-test`,
 `make proofs` (five proofs, about 20 minutes), `make flow-STAGE` for each stage (`synth`,
 `floorplan`, `pdn`, `global-place`, `detail-place`, `scan`, `cts`,
-`global-route`, `detail-route`, `eco`, `final`), and for each own check a
+`global-route`, `detail-route`, `eco`, `eco-swap`, `final`), and for each own check a
 `-fails` target that runs it on a broken copy and must see it fail. A stage is
 redone when the content of its sources changes, not their dates.
 
@@ -169,37 +178,49 @@ written.
 
 ## Open items and known weaknesses
 
-- Release 1.0 is not made: the whole `make signoff` from a fresh clone
-  (run11) stopped in the ECO's detailed route on two DRT-1231 stops, each on
-  a scan input pin (`SI`) of a test ingest flop on a net that the ECO had not
-  touched, and was stopped before the final stage. The ECO's answer to such a
-  stop, removing that net's wires and routing again, found a new pin each
-  time, and costs about 50 minutes an attempt. OpenROAD's `pin_access` on
-  the database before routing gives both pins an access point, so they lose
-  it during the router's passes. The cause was not found.
-- The flow does not repeat bit for bit: up to the scan stage run11's
-  databases had the SHA-1 of the earlier build of the same inputs, but the
-  clock tree stage's mirroring step (`optimize_mirroring`) mirrored 41,850
-  cells against 41,851, and the builds part from there (global route's setup
-  estimate at SS -25.6 against -8.7 ps). A fresh clone therefore builds a
-  database like run10's, not run10's, and its sign-off is not yet known.
-- The signed-off databases (run10 and its recovery) were built across two
-  sessions from the committed inputs, stage by stage, not in one run. The
-  ECO's router met no DRT-1231 stop on run10's route.
-- The `make signoff` target with its three branches side by side has run
-  only as far as the ECO (run11). Its orchestration was tried on the built
-  databases with a stand-in for the sign-off command, once passing and once
-  failing, but the two sign-off runs have not yet run side by side on 6
-  cores each, so their time that way is an estimate.
+- The release database was not built by one uninterrupted run. Run12 built
+  it from a fresh clone of 053eb0c with an empty build folder through the
+  ECO and the final stage, and failed the sign-off on setup at SS (-4.5 ps);
+  run13 pulled 5dc39e5, which adds the setup swap stage, into the same clone
+  and ran `make signoff` again, which rebuilt only the swap stage, the final
+  stage and what follows, the earlier stages' inputs being unchanged
+  ([runs/run12-release.rst](runs/run12-release.rst)).
+- The ECO's electrical repair times the nets that it splits without their
+  wire, which only routing gives them: in run12 it put a `BUFx2` on
+  reference B's `tuser` input wire, read +7.3 ps and got -4.5 ps once routed.
+  The setup swap stage repairs such misses afterwards on the extracted wires,
+  by flavour swaps only, so a miss that a swap cannot pay for would still
+  reach the final stage. The cause is not removed.
+- In the swap stage's session the timer's worst-slack figure read -1,248 ps
+  at SS after the swaps, where the worst path read +7.9 ps and the final
+  stage, in a session of its own, read +7.9 ps too. The stage reports from
+  the worst paths instead; why the figure reads wrong was not found.
+- The ECO's router can stop with DRT-1231 on a pin of a cell that the ECO
+  did not change (run4, and twice in run11 on scan inputs of the test
+  ingest); OpenROAD's pin access alone, on run11's database before routing,
+  gave both pins an access point. The ECO's answer, since 053eb0c, is to
+  remove every signal wire after a stop and route once more from the guides.
+  Run12 met no stop, so that answer has not run, and a stop would cost about
+  50 minutes and a whole detailed route (about 96 minutes). The cause was not
+  found.
+- The flow does not repeat bit for bit: up to the scan stage every fresh
+  build had the same databases (SHA-1), but the clock tree stage's mirroring
+  step (`optimize_mirroring`) gave three different results in three builds
+  of the same database, and the builds part from there (run12: global route's
+  setup estimate at SS -8.7 ps against run11's -25.6 ps).
 - The size limit in `signoff/dce.limits.toml` is 100,000 cells, and the size
   check allows 1.5 times that (150,000). That figure is neither the
   specification's first estimate (about 50,000) nor the plan corrected to the
   trial synthesis (about 112,000). The file is kept as locked. The design is
   judged against the plan: 111,962 cells synthesized.
-- Hold at FF is +5.2 ps in the closed database, 0.8 ps short of the 6 ps
-  margin that the ECO repairs to before its reroute, so the chip's flat
-  timing has less than the planned room at FF (design review, CR5). The
-  recovered database, which is the one handed off, reads +6.4 ps at FF.
+- Hold at FF is +4.9 ps in the closed database of the release, short of
+  the 6 ps margin that the ECO repairs to before its reroute, so the chip's
+  flat timing has less than the planned room at FF (design review, CR5). The
+  recovered database, which is the one handed off, reads +6.9 ps at FF.
+- The figures in [doc/integration.rst](doc/integration.rst) come from run10's
+  recovered database and its views, not from the release's; the release's
+  views were built and read by their check in run13, but the document's
+  figures were not measured again on them.
 - Sixteen clock gates of the reference ingests take their clock through a
   buffer chain that the ECO adds, so that their registers capture input paths
   later. Their registers stand up to 37.8 ps after the mean at SS (limit
