@@ -343,4 +343,8 @@ the work started. These are the faults it showed, each with its case.
        clock moves of CR3. Run7's sign-off read hold at +15.2, +13.2 and
        +6.4 ps at SS, TT and FF. Run10 repairs hold with each corner's own
        parasitics, and its final stage read +15.6 ps at SS and +5.2 ps at FF,
-       so the margin at FF is 0.8 ps short of 6 ps (run10 record).
+       so the margin at FF is 0.8 ps short of 6 ps (run10 record). Release
+       1.0 (run13): sign-off read +15.1, +9.5 and +4.9 ps at SS, TT and FF
+       on the closed database, 1.1 ps short at FF, and +27.8, +14.5 and
+       +6.9 ps on the recovered database that is handed off (run12 and run13
+       record).

@@ -194,7 +194,12 @@ written.
 - In the swap stage's session the timer's worst-slack figure read -1,248 ps
   at SS after the swaps, where the worst path read +7.9 ps and the final
   stage, in a session of its own, read +7.9 ps too. The stage reports from
-  the worst paths instead; why the figure reads wrong was not found.
+  the worst paths instead; why the figure reads wrong was not found. The
+  stage's own hold guard reads pin slacks in that same session; the final
+  stage and both sign-offs read hold afresh and found it unchanged.
+- The sign-off command's `lock` check reads "not applicable" in a clone with
+  no locked copy beside it, so neither release sign-off compared the lock;
+  CI compares it through `make ci`.
 - The ECO's router can stop with DRT-1231 on a pin of a cell that the ECO
   did not change (run4, and twice in run11 on scan inputs of the test
   ingest); OpenROAD's pin access alone, on run11's database before routing,
@@ -223,7 +228,8 @@ written.
   figures were not measured again on them.
 - Sixteen clock gates of the reference ingests take their clock through a
   buffer chain that the ECO adds, so that their registers capture input paths
-  later. Their registers stand up to 37.8 ps after the mean at SS (limit
+  later. Their registers stand up to 38.5 ps after the mean at SS in the
+  release's closed database and 38.8 ps in its recovered one (limit
   44.5 ps). The input paths themselves are long: reference A's `tuser` path
   crosses the ingest three times (run6's routed timing), and no stage places
   port registers or their logic by their pins.
