@@ -197,6 +197,10 @@ written.
   the worst paths instead; why the figure reads wrong was not found. The
   stage's own hold guard reads pin slacks in that same session; the final
   stage and both sign-offs read hold afresh and found it unchanged.
+- `flow/eco_swap.tcl` repeats the clock network trace and the comparison of
+  flavour abstracts of `flow/vt_recovery.tcl` instead of sharing them; a
+  shared file would have changed the recovery script after the release's
+  runs.
 - The sign-off command's `lock` check reads "not applicable" in a clone with
   no locked copy beside it, so neither release sign-off compared the lock;
   CI compares it through `make ci`.
