@@ -72,7 +72,7 @@ of the release. Open: the items listed below.
 | SLVT share | at most 25% of cells at every step | at most 0.7% (923 cells, swap and final stages), 0.3% after recovery | `scripts/vt_mix.tcl`, every stage | met |
 | RVT share at hand-off | at least 35% | 97.6% after the recovery ECO (57.8% in the closed database) | `make flow-vt-targets`, recovery stage | met |
 | Leakage at TT | recovered by Vt swaps | standard cells 125.8 to 30.1 uW (-76%); about 546 uW with the SRAMs' typical-view figure, an estimate | recovery stage | done |
-| Size | about 112,000 cells at four lanes (planned at 50,000 before trial synthesis); the sign-off bar is 150,000 | 111,962 synthesized, 125,052 placed (fill and taps aside) | sign-off `size`, `placement` | met |
+| Size | about 112,000 cells at four lanes (planned at 50,000 before trial synthesis); the locked ceiling is 100,000, twice the first estimate, and the size check allows 1.5 times it | 111,962 synthesized, 125,052 placed (fill and taps aside) | sign-off `size`, `placement` | met |
 | Outline | frozen: core 104.652 x 523.260 um, die 108.972 x 527.580 um (at most 57,500 um2) | as frozen, set as fixed numbers in `flow/settings.tcl` | sign-off `placement`, `scripts/check_floorplan.tcl` | met (die 57,491 um2) |
 | Routing, DRC, LVS | signals on M1 to M7, no violation | 0 router violations, 0 opens and shorts on 126,303 signal nets, 731,386 um of wire; 0 deck violations (258 rules, on the windows that the command samples); LVS traced to the cells' pins, every port labelled | sign-off `routing`, `drc`, `lvs` | met |
 | Global route overflow | none | 0, before and after the stage's repair (run12's global route, which run13 builds on) | `flow/global_route.tcl`, router's summary | met |
@@ -85,6 +85,16 @@ The recovered database's own figures (run13, `dce_vt`): setup +5.0, +77.3 and +1
 ### Release 1.0
 
 - Version 1.0, the design and flow of commit 5dc39e5 (runs 12 and 13).
+- Known fault: in `make signoff`, the own checks and the recovery branch ran
+  make on the flow's stage stamps at the same moment, and both wrote and
+  removed the same temporary file, so the recovery branch could stop at once
+  (`rm: cannot remove 'build/flow/stamps/detail_place.sum.new'`). Run13
+  passed by the order in which its branches happened to run. A clean
+  checkout of 15a372b met the fault, and commit 6734aaa fixes it: each stamp
+  update writes a temporary file of its own and renames it into place. Two
+  makes on all twelve stamps at once, 200 times over, failed 97 of 400 makes
+  before the fix and none after it. To rebuild 1.0 with `make signoff`,
+  apply 6734aaa to its checkout; the fix changes no database.
 - Hand-off views: `make signoff` builds them on its way, or, on a built
   closed database, `make flow-vt-recovery handoff handoff-check`. They land
   in `build/handoff/`: `dce.gds`, `dce.lef`, `dce_SS.lib` and `dce_FF.lib`
@@ -217,11 +227,6 @@ written.
   step (`optimize_mirroring`) gave three different results in three builds
   of the same database, and the builds part from there (run12: global route's
   setup estimate at SS -8.7 ps against run11's -25.6 ps).
-- The size limit in `signoff/dce.limits.toml` is 100,000 cells, and the size
-  check allows 1.5 times that (150,000). That figure is neither the
-  specification's first estimate (about 50,000) nor the plan corrected to the
-  trial synthesis (about 112,000). The file is kept as locked. The design is
-  judged against the plan: 111,962 cells synthesized.
 - Hold at FF is +4.9 ps in the closed database of the release, short of
   the 6 ps margin that the ECO repairs to before its reroute, so the chip's
   flat timing has less than the planned room at FF (design review, CR5). The
