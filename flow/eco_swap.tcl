@@ -1,19 +1,11 @@
-# Setup repair of dce on the ECO's routed and extracted wires, by flavour swaps only
-#
-# The ECO judges its repairs before it routes them, and a net that its
-# electrical repair splits has no parasitics until it is routed. In run12 the
-# repair put a BUFx2 (LVT) on reference B's tuser input wire, which drove
-# 30 fF of wire once routed: the final stage read setup -4.5 ps at SS where the
-# ECO had read +7.3 ps. This stage reads the ECO's database, extracts it as
-# the final stage does, and moves cells on the paths below the margin to a
-# faster flavour (RVT to LVT, LVT to SLVT). The kit's flavours share their
-# size, pins and metal, which is checked for each pair before use, so no wire
-# changes and the extraction stays valid. A swap that would take a pin's hold
-# slack below the margin (or below its own slack before, where that is lower)
-# is undone. Clock cells keep their flavour, for the reason the leakage
-# recovery gives (a gate clone's flavour moves its registers' clock).
+# Setup swaps on the ECO's extracted wires, and hold at SS, TT and FF
 source [file dirname [info script]]/common.tcl
-open_stage eco_swap eco
+source $flow_dir/eco_common.tcl
+set stage_dir $build/eco_swap
+set stage_start [clock seconds]
+file mkdir $stage_dir
+read_db $build/eco/dce.odb
+read_corners {SS TT FF}
 set ::clock_tree_built 1
 read_constraints
 set_cell_limits
@@ -34,7 +26,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/extracted.spef
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   utl::redirectStringBegin
   read_spef -corner $corner $stage_dir/extracted.spef
   set spef_log [utl::redirectStringEnd]
@@ -45,18 +37,9 @@ foreach corner {SS FF} {
 }
 read_constraints
 
-# Worst slack at a corner, ps, from the worst path itself
-proc worst {path_delay corner} {
-  set path_end [lindex [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1 \
-    -endpoint_path_count 1] 0]
-  if {$path_end eq ""} {
-    utl::error FLW 94 "no $path_delay path at $corner"
-  }
-  return [expr {[$path_end slack] * 1e12}]
-}
 proc summary {} {
-  format "setup SS %.1f FF %.1f, hold SS %.1f FF %.1f" \
-    [worst max SS] [worst max FF] [worst min SS] [worst min FF]
+  format "setup SS %.1f FF %.1f, hold SS %.1f TT %.1f FF %.1f" \
+    [worst max SS] [worst max FF] [worst min SS] [worst min TT] [worst min FF]
 }
 set out [open $stage_dir/swaps.txt w]
 proc note {text} {
@@ -65,82 +48,17 @@ proc note {text} {
   puts $text
 }
 note "before: [summary]"
-set hold_before_ss [worst min SS]
-set hold_before_ff [worst min FF]
+set hold_before {}
+foreach corner {SS TT FF} {
+  dict set hold_before $corner [worst min $corner]
+}
 
-# Clock network, traced from the clock sources up to the registers' and
-# macros' clock pins; these cells keep their flavour.
-set clock_cells {}
-set queue {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set bterm [$block findBTerm [get_full_name $source]]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-}
-set traced {}
-while {[llength $queue]} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {[dict exists $traced [$net getName]]} continue
-  dict set traced [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} [$master getName]]} continue
-    dict set clock_cells [$inst getName] 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-}
+# Clock cells keep their flavour, since a clock gate's flavour moves its
+# registers' clock.
+lassign [clock_network $block] traced clock_cells
 note "clock network: [dict size $traced] nets, [dict size $clock_cells] cells kept"
 
-# Faster twin of a master with the same abstract
-proc master_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend shapes [list [$mterm getName] [$mterm getSigType] [$mterm getIoType] [lsort $boxes]]
-  }
-  set obstructions {}
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-      lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  lappend shapes [lsort $obstructions]
-  return $shapes
-}
-set faster {R L L SL}
-set twins {}
-proc faster_twin {name} {
-  if {[dict exists $::twins $name]} {
-    return [dict get $::twins $name]
-  }
-  set twin NULL
-  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
-    set candidate [[ord::get_db] findMaster $stem[dict get $::faster $flavour]]
-    if {$candidate ne "NULL" && [master_shapes [[ord::get_db] findMaster $name]] eq [master_shapes $candidate]} {
-      set twin $candidate
-    }
-  }
-  dict set ::twins $name $twin
-  return $twin
-}
-
-# Worst hold slack over the output pins of a cell at either corner, ps
+# Worst hold slack over the output pins of a cell at any corner, ps
 proc hold_slack {cell} {
   set worst Inf
   foreach pin [get_pins -of_objects $cell] {
@@ -154,10 +72,12 @@ proc hold_slack {cell} {
 }
 
 # Rounds
-# Each round takes the worst path to every endpoint below the margin at SS
-# and moves each of its cells one flavour faster, the slowest stage first,
-# keeping a swap only where the cell's hold slack stays at or above the
-# margin, or at its own slack before where that was lower.
+# Each round takes the worst path to every endpoint below the setup margin at
+# SS and moves each of its cells one flavour faster, keeping a swap only where
+# the cell's hold slack stays at or above the hold margin, or at its own
+# slack before where that was lower. With no endpoint below the margin, the
+# ECO's database is written unchanged.
+set faster {R L L SL}
 set swaps {}
 set undone 0
 for {set round 0} {$round < $max_rounds} {incr round} {
@@ -173,7 +93,7 @@ for {set round 0} {$round < $max_rounds} {incr round} {
       if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} continue
       set master [[$inst getMaster] getName]
       if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master]} continue
-      if {[faster_twin $master] eq "NULL"} continue
+      if {[flavour_twin $master $faster] eq "NULL"} continue
       dict set cells [$inst getName] [list $inst $cell]
     }
   }
@@ -186,7 +106,7 @@ for {set round 0} {$round < $max_rounds} {incr round} {
     lassign $pair inst cell
     set old [$inst getMaster]
     set before [hold_slack $cell]
-    $inst swapMaster [faster_twin [$old getName]]
+    $inst swapMaster [flavour_twin [$old getName] $faster]
     set after [hold_slack $cell]
     if {$after < min($hold_margin_ps, $before)} {
       $inst swapMaster $old
@@ -206,17 +126,22 @@ foreach {name master} $swaps {
 }
 close $out
 
-set hold_after_ss [worst min SS]
-set hold_after_ff [worst min FF]
-if {$hold_after_ss < min($hold_margin_ps, $hold_before_ss) - 0.01 || $hold_after_ff < min($hold_margin_ps, $hold_before_ff) - 0.01} {
-  utl::error FLW 92 "hold fell below its margin after the swaps"
+# Hold on the extracted wires
+# The ECO repairs hold at SS and FF, and this is the one stage of the flow
+# that times TT. A corner under the margin is reported with a warning, not
+# stopped on, since the sign-off limit is 0 ps.
+foreach corner {SS TT FF} {
+  set before [dict get $hold_before $corner]
+  set after [worst min $corner]
+  if {$after < min($hold_margin_ps, $before) - 0.01} {
+    utl::error FLW 92 "hold fell from $before to $after ps at $corner after the swaps"
+  }
+  if {$after < $hold_margin_ps} {
+    utl::warn FLW 95 [format "hold %.1f ps at %s on the extracted wires, under the %d ps margin" $after $corner $hold_margin_ps]
+  }
 }
 
 # Stage report
-# The timer's worst-slack figure read wrong after the swaps in this session
-# (-1,248 ps at SS in a trial where the final stage, on the same database,
-# read +7.9 ps), so the report takes its figures from the worst paths, and
-# the final stage times the result afresh.
 set report [open $stage_dir/report.txt w]
 puts $report "stage eco_swap"
 puts $report [format "runtime_s %d" [expr {[clock seconds] - $::stage_start}]]
@@ -224,11 +149,14 @@ puts $report [format "swaps %d" [expr {[llength $swaps] / 2}]]
 puts $report [format "undone_for_hold %d" $undone]
 foreach corner {SS FF} {
   puts $report [format "setup_wns_%s_ps %.1f" $corner [worst max $corner]]
+}
+foreach corner {SS TT FF} {
   puts $report [format "hold_wns_%s_ps %.1f" $corner [worst min $corner]]
 }
 close $report
 apply {{file stage_dir} {source $file; vt_mix $stage_dir/vt_mix.txt}} $flow_dir/../scripts/vt_mix.tcl $stage_dir
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew capacitance fanout} -format full_clock_expanded > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -corner TT -group_path_count 5 -format full_clock_expanded > $stage_dir/hold_paths_TT.rpt
 
 # The swaps on the ECO's database as written, with the router's patches
 set copy [odb::dbDatabase_create]

@@ -4,7 +4,7 @@ VT_BUILD := $(FLOW_BUILD)/vt_recovery
 # Six threads, as in the recorded runs
 VT_THREADS ?= 6
 
-$(eval $(call flow_stamp,vt_eco,flow/vt_recovery.tcl scripts/clock_report.tcl scripts/port_registers.tcl $(FLOW_COMMON)))
+$(eval $(call flow_stamp,vt_eco,flow/vt_recovery.tcl flow/eco_common.tcl scripts/clock_report.tcl scripts/port_registers.tcl $(FLOW_COMMON)))
 
 .PHONY: flow-vt-recovery flow-vt-targets flow-vt-targets-fails
 

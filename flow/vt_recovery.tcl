@@ -7,6 +7,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # sourced one level down.
 apply {{file} {source $file}} $flow_dir/../scripts/vt_mix.tcl
 source $flow_dir/../scripts/clock_report.tcl
+source $flow_dir/eco_common.tcl
 set stage_dir $build/vt_recovery
 set stage_start [clock seconds]
 file mkdir $stage_dir
@@ -21,17 +22,7 @@ proc note {text} {
 read_db $build/final/dce.odb
 set block [ord::get_db_block]
 set corners {SS TT FF}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach flavour $flavours {
-    foreach file [cell_libraries $corner $flavour] {
-      read_liberty -corner $corner $file
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-  }
-}
+read_corners $corners
 
 # Parasitics
 # The kit has one set of extraction rules, so the final stage's SPEF is the
@@ -167,37 +158,8 @@ clock_report $stage_dir/clock_before.txt $corners
 # Clock network
 # A clock gate or clock buffer keeps its flavour: one gate moved to RVT
 # delays its registers' clock by about 14 ps at SS, which its own slack does
-# not show. The network is traced from the clock sources through every cell
-# up to the registers' and macros' clock pins.
-set clock_cells {}
-set queue {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set bterm [$block findBTerm [get_full_name $source]]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-}
-set traced {}
-while {[llength $queue]} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {[dict exists $traced [$net getName]]} continue
-  dict set traced [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} [$master getName]]} continue
-    dict set clock_cells [$inst getName] 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-}
+# not show.
+lassign [clock_network $block] traced clock_cells
 
 # Names that the tree builder and the timing ECO give their clock cells,
 # checked against the trace. A cell found by name alone also stays.
@@ -249,56 +211,8 @@ foreach pin [lsort -unique [lmap key [array names ::clock_arrival::chosen] {set 
   note "port budget reference [[$iterm getInst] getName], [dict size $reference_cells] cells on its clock path kept"
 }
 
-# Flavour pairs
-# A swap needs no new routing only where both flavours have the same
-# abstract, so each pair's size, pins and metal obstructions are compared
-# before it is used. The kit's flavours differ only in their implant layers.
-proc master_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend shapes [list [$mterm getName] [$mterm getSigType] [$mterm getIoType] [lsort $boxes]]
-  }
-  set obstructions {}
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-      lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  lappend shapes [lsort $obstructions]
-  return $shapes
-}
-
-set next_flavour {SL L L R}
-set twins {}
-set pairs_checked 0
-set pairs_differ {}
-proc twin {master} {
-  if {[dict exists $::twins $master]} {
-    return [dict get $::twins $master]
-  }
-  set twin NULL
-  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
-    set candidate [[ord::get_db] findMaster $stem[dict get $::next_flavour $flavour]]
-    set current [[ord::get_db] findMaster $master]
-    if {$candidate ne "NULL"} {
-      incr ::pairs_checked
-      if {[master_shapes $current] eq [master_shapes $candidate]} {
-        set twin $candidate
-      } else {
-        lappend ::pairs_differ $master
-      }
-    }
-  }
-  dict set ::twins $master $twin
-  return $twin
-}
+# Flavour pairs, one step slower
+set slower {SL L L R}
 
 # Candidates: every standard cell off the clock network in LVT or SLVT,
 # registers included, each with its pins but the clock
@@ -562,11 +476,11 @@ foreach threshold $thresholds_ps {
     if {[dict exists $held $name]} continue
     lassign $entry inst pins
     set master [$inst getMaster]
-    if {[twin [$master getName]] eq "NULL" || [cell_slack $pins] < $threshold} continue
+    if {[flavour_twin [$master getName] $slower] eq "NULL" || [cell_slack $pins] < $threshold} continue
     dict set round $name $master
   }
   dict for {name master} $round {
-    [$block findInst $name] swapMaster [twin [$master getName]]
+    [$block findInst $name] swapMaster [flavour_twin [$master getName] $slower]
   }
   set moved [dict size $round]
 
@@ -597,7 +511,7 @@ foreach threshold $thresholds_ps {
   note [format "threshold %d ps: %d moved, %d kept, %d s" $threshold $moved [dict size $round] \
     [expr {[clock seconds] - $round_start}]]
 }
-note "checked $pairs_checked flavour pairs, [llength $pairs_differ] differ in their abstract: $pairs_differ"
+note "checked $flavour_pairs_checked flavour pairs, [llength $flavour_pairs_differ] differ in their abstract: $flavour_pairs_differ"
 
 # Final check against the state before the ECO
 set failed [failures]
@@ -661,7 +575,7 @@ puts $out "stage vt_recovery"
 puts $out [format "runtime_s %d" [expr {[clock seconds] - $stage_start}]]
 puts $out "cells_swapped [dict size $swapped]"
 puts $out "cells_held [dict size $held]"
-puts $out "flavour_pairs_checked $pairs_checked"
+puts $out "flavour_pairs_checked $flavour_pairs_checked"
 foreach {label sums} [list before $before_leakage after $after_leakage] {
   set cells 0.0
   foreach flavour {L R SL} {
