@@ -5,6 +5,9 @@ read_constraints
 set_parasitics
 set_cell_limits
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# Clock nets above the leaves are routed on M6 and M7, so the tree's wires
+# are estimated on M6 here rather than on the flow's M5.
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -24,15 +27,26 @@ proc split_groups {sinks size span} {
     [split_groups [lrange $sorted $half end] $size $span]]
 }
 
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc mean_xy {points} {
+  set count [llength $points]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point end-1}]] / double($count))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point end}]] / double($count))}]
+  return [list $x $y]
+}
+
 proc gate_sinks {gate} {
   set sinks {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm getInst] ne $gate} {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend sinks [list $iterm $x $y]
+      lappend sinks [list $iterm {*}[iterm_xy $iterm]]
     }
   }
   return $sinks
@@ -60,7 +74,7 @@ proc drives_macro {gate} {
 # row pass it when both enables are. The test enable is common to both. A
 # gate in front of an SRAM stays behind its gate: the equivalence check
 # compares the gate's own latch and the macro's clock input, which differ
-# where the inner enable does not imply the outer one (run4).
+# where the inner enable does not imply the outer one.
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set merged 0
 for {set pass 0} {$pass < 8} {incr pass} {
@@ -99,12 +113,10 @@ puts "$merged nested clock gates moved to the free clock"
 # enable, launched from registers at the leaves, loses that subtree's whole
 # insertion delay. Each gate is cloned for every group of at most
 # $gate_fanout sinks within $gate_span_um of half perimeter, grouped by place,
-# so that the clones stand at the leaves of one balanced tree. In run4 the
-# groups had no span limit, and an ICGx2 with scattered sinks gave clock
-# slews of up to 275 ps at TT against the limit of 60. Every gate then moves
-# to the middle of its sinks' pins, the SRAM gates to the macro's clock pin:
-# left where placement put them, single groups stood up to 35 um from their
-# registers and the SRAM gates up to 138 um from the macro (run5 trial).
+# so that every clone drives its group directly at the leaves of the tree.
+# The span keeps an ICGx4's clock slew within the limit at TT. Every clone
+# then moves to the middle of its sinks' pins, which puts an SRAM's gate at
+# the macro's clock pin.
 set gate_fanout 16
 set gate_span_um 30
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
@@ -175,25 +187,418 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree
-# One tree is built from the port to the gates, the SRAMs' gates and the free
-# registers, all as sinks at one level. Each gate drives its group directly,
-# so no tree is built behind it and every gated register is one gate delay
-# after the free ones. The tree builder's dummy loads stop it here (CTS-0118,
-# no physical master), so it goes without.
+# Clock sinks
+# After cloning, the port net drives every clock gate, the SRAM gates and the
+# free registers. These are the sinks that the regions share out.
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  lappend sinks [list $iterm {*}[iterm_xy $iterm]]
+}
+puts "[llength $sinks] clock sinks on the port net"
+
+# Trunk
+# The trunk runs down the logic column at the sinks' mean x and splits as a
+# balanced binary tree along y into 2^region_levels regions of equal height.
+# Every region driver sits at the middle of its band with the same buffers
+# and the same length of trunk wire above it, so the regions differ only in
+# their local trees. The trunk nets are routed at double width and spacing
+# on M6 and M7, the layers that the flow gives to clock nets above the
+# leaves.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set region_levels 3
+set regions [expr {1 << $region_levels}]
+set region_height [expr {double([$core dy]) / $regions}]
+lassign [mean_xy $sinks] trunk_x
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set region_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+
+proc place_clock_buffer {name master x y input} {
+  global block core site_width row_height
+  set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The pin buffer stands inside the core below the pin, and the root at the
+# middle of the core's height.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_buffer [place_clock_buffer clock_trunk_pin $trunk_master $pin_x [expr {[$core yMax] - 2 * $row_height}] $port_net]
+set root [place_clock_buffer clock_trunk_root $trunk_master $trunk_x [expr {[$core yMin] + [$core dy] / 2}] \
+  [[$pin_buffer findITerm Y] getNet]]
+set trunk_cells [list $pin_buffer $root]
+set level_cells [list $root]
+for {set level 1} {$level <= $region_levels} {incr level} {
+  set offset [expr {double([$core dy]) / (2 << $level)}]
+  set next {}
+  foreach parent $level_cells {
+    set parent_y [lindex [$parent getLocation] 1]
+    foreach side {-1 1} {
+      set y [expr {round($parent_y + $side * $offset)}]
+      set index [llength $next]
+      if {$level == $region_levels} {
+        lappend next [place_clock_buffer clock_region_$index $region_master $trunk_x $y [[$parent findITerm Y] getNet]]
+      } else {
+        lappend next [place_clock_buffer clock_trunk_${level}_$index $trunk_master $trunk_x $y [[$parent findITerm Y] getNet]]
+      }
+    }
+  }
+  lappend trunk_cells {*}$next
+  set level_cells $next
+}
+set region_cells [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $level_cells]
+foreach inst $trunk_cells {
+  if {[string match clock_region_* [$inst getName]]} continue
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
+puts [format "trunk at x %.2f um: %d buffers, %d regions of %.2f um" [expr {double($trunk_x) / $dbu}] \
+  [expr {[llength $trunk_cells] - $regions}] $regions [expr {$region_height / $dbu}]]
+
+# Ingest late branches
+# The reference ingests capture input paths whose budget counts from the mean
+# register arrival. Each ingest's registers take the clock on a late branch
+# of their own, a sibling of the region driver nearest them followed by one
+# delay stage, so that they capture later within the port window. The
+# stage's cell is chosen below, once the local trees are built.
+set late_groups {u_ingest_refa.* u_ingest_refb.*}
+set late_sinks [lrepeat [llength $late_groups] {}]
+set region_sinks [lrepeat $regions {}]
+foreach sink $sinks {
+  set name [[[lindex $sink 0] getInst] getName]
+  set group -1
+  foreach pattern $late_groups {
+    if {[string match $pattern $name]} {
+      set group [lsearch -exact $late_groups $pattern]
+    }
+  }
+  if {$group >= 0} {
+    lset late_sinks $group [concat [lindex $late_sinks $group] [list $sink]]
+    continue
+  }
+  set region [expr {min(max(int(([lindex $sink 2] - [$core yMin]) / $region_height), 0), $regions - 1)}]
+  lset region_sinks $region [concat [lindex $region_sinks $region] [list $sink]]
+}
+set late_stages {}
+set late_regions {}
+for {set group 0} {$group < [llength $late_groups]} {incr group} {
+  lassign [mean_xy [lindex $late_sinks $group]] x y
+  set region [expr {min(max(int(($y - [$core yMin]) / $region_height), 0), $regions - 1)}]
+  set tap [lindex $region_cells $region]
+  set driver [place_clock_buffer clock_late_${group}_0 $region_master $trunk_x [lindex [$tap getLocation] 1] \
+    [[$tap findITerm A] getNet]]
+  set stage [place_clock_buffer clock_late_${group}_1 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $x $y \
+    [[$driver findITerm Y] getNet]]
+  lappend trunk_cells $driver $stage
+  lappend late_stages $stage
+  lappend late_regions $region
+}
+
+# Sinks onto the region nets
+set tree_nets {}
+proc move_sinks {group net} {
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+for {set region 0} {$region < $regions} {incr region} {
+  set net [[[lindex $region_cells $region] findITerm Y] getNet]
+  move_sinks [lindex $region_sinks $region] $net
+  lappend tree_nets [$net getName]
+}
+foreach stage $late_stages group $late_sinks {
+  set net [[$stage findITerm Y] getNet]
+  move_sinks $group $net
+  lappend tree_nets [$net getName]
+}
+puts "sinks by region from the south: [join [lmap group $region_sinks {llength $group}] {, }]"
+puts "late branches: [join [lmap group $late_sinks region $late_regions {format {%d sinks off region %d} [llength $group] $region}] {, }]"
+if {[llength [$port_net getITerms]] != 1} {
+  utl::error FLW 64 "the port net still drives [expr {[llength [$port_net getITerms]] - 1}] sinks"
+}
+
+# Region trees
+# The tree builder treats a clock gate's clock pin like a macro's, so gates
+# and free registers are clustered alike, up to $leaf_sinks within
+# $leaf_span_um on one leaf buffer, which keeps the local trees shallow.
+# The tree builder builds each region's local tree and each late branch's
+# from their driver's net alone. The trunk nets are kept from every repair,
+# which reads their wire at the placement estimate's clock layer, far more
+# resistive than the double-width M7 that they are routed on.
+# Each gate drives its group directly, so no tree is built behind it. The
+# tree builder's dummy loads stop it on this kit (CTS-0118, no physical
+# master).
+estimate_parasitics -placement
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
+}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets core_clk \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+set leaf_sinks 16
+set leaf_span_um 30
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_span_um \
+  -macro_clustering_size $leaf_sinks -macro_clustering_max_diameter $leaf_span_um -dont_use_dummy_load
 estimate_parasitics -placement
 detailed_placement
 
+# Clock arrivals by branch
+# Each register's arrival is read at SS and FF, midway between its early and
+# late latency as the port budgets count it, and filed under the region
+# driver or late stage above it.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+# The branch above a register: its region driver or late stage, with
+# "_regs" added where the tree builder gave the branch's free registers a
+# subtree of their own.
+proc clock_source {iterm} {
+  set suffix ""
+  while 1 {
+    set net [$iterm getNet]
+    if {[string match *_regs [$net getName]]} {
+      set suffix _regs
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clock_(region_\d+|late_\d+_1)$} [$inst getName]]} {
+      return [$inst getName]$suffix
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# {source {corner {arrival ...}}}, with the source "all" for every register
+proc branch_arrivals {} {
+  set arrivals {}
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  dict for {pin corners} $latencies {
+    set source [clock_source [sta::sta_to_db_pin $pin]]
+    foreach corner {SS FF} {
+      set value [expr {[dict get $corners $corner] * 1e12}]
+      foreach key [list $source all] {
+        dict set arrivals $key $corner [concat [expr {[dict exists $arrivals $key $corner] ? [dict get $arrivals $key $corner] : {}}] $value]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc report_branches {arrivals file} {
+  set out [open $file w]
+  puts $out [format "%-16s %9s %9s %9s %9s %9s %9s" source registers mean_SS min_SS max_SS mean_FF max_FF]
+  foreach source [lsort [dict keys $arrivals]] {
+    set ss [dict get $arrivals $source SS]
+    set ff [dict get $arrivals $source FF]
+    puts $out [format "%-16s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $source [llength $ss] [mean $ss] \
+      [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] [mean $ff] [tcl::mathfunc::max {*}$ff]]
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+
+set arrivals [branch_arrivals]
+report_branches $arrivals $stage_dir/branches_built.rpt
+if {[dict exists $arrivals ""]} {
+  utl::error FLW 65 "[llength [dict get $arrivals {} SS]] registers have no region driver or late stage above them"
+}
+
+# A change of a cell on a branch shifts every register below it alike, so a
+# trial cell is judged by the arrival at the outputs of the cells that it
+# feeds, or at the pins of the registers that it feeds, {SS FF} in ps.
+proc branch_shift {inst} {
+  sta::worst_slack_cmd max
+  set sums {SS 0 FF 0}
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set output [$load findITerm Y]
+    set name [expr {$output eq "NULL" ? "[$load getName]/[[$iterm getMTerm] getName]" : "[$load getName]/Y"}]
+    set vertex [lindex [[sta::get_pin_error pin $name] vertices] 0]
+    set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk]
+    foreach corner {SS FF} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $arrival $corner] * 1e12}]
+    }
+    incr count
+  }
+  return [dict create SS [expr {[dict get $sums SS] / $count}] FF [expr {[dict get $sums FF] / $count}]]
+}
+
+# A master swap drops the estimated wire of the cell's nets until they are
+# estimated again, and the timer would then read the new cell with its pin
+# loads alone.
+proc swap_cell {inst master} {
+  $inst swapMaster $master
+  foreach pin {A Y} {
+    est::estimate_parasitic_net [sta::find_net [[[$inst findITerm $pin] getNet] getName]]
+  }
+}
+
+# Cells for tuning a branch, from the fastest to the slowest at a light load
+set tuning_cells {}
+foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  lappend tuning_cells [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+}
+
+# The cells of a branch's head that can be tuned: the given cell and each
+# single load after it that is a buffer, down to the first branching.
+proc head_cells {inst} {
+  set cells {}
+  while {$inst ne ""} {
+    lappend cells $inst
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set inst [expr {[llength $loads] == 1 && [[lindex $loads 0] findITerm Y] ne "NULL" ? [lindex $loads 0] : ""}]
+  }
+  return $cells
+}
+
+# Each head cell in turn takes the cell of tuning_cells that brings the
+# branch's mean arrival at SS nearest the target, and no later than the
+# limit {SS FF} where one is given, until the branch is within 3 ps. The
+# arrival rises along tuning_cells, so the search halves the list. {corner
+# mean} are the branch's means as it stands; the new means are returned.
+proc tune_branch {cells means target {limit {}}} {
+  foreach inst $cells {
+    set base [branch_shift $inst]
+    set original [$inst getMaster]
+    set tried {}
+    set low 0
+    set high [expr {[llength $::tuning_cells] - 1}]
+    while {$low <= $high} {
+      set middle [expr {($low + $high) / 2}]
+      swap_cell $inst [lindex $::tuning_cells $middle]
+      set shift [branch_shift $inst]
+      set trial [dict map {corner value} $means {expr {$value + [dict get $shift $corner] - [dict get $base $corner]}}]
+      dict set tried $middle $trial
+      if {[dict get $trial SS] < $target} {
+        set low [expr {$middle + 1}]
+      } else {
+        set high [expr {$middle - 1}]
+      }
+    }
+    set best ""
+    set best_error Inf
+    dict for {index trial} $tried {
+      if {$limit ne "" && max([dict get $trial SS] - [dict get $limit SS], [dict get $trial FF] - [dict get $limit FF]) > 0} continue
+      set error [expr {abs([dict get $trial SS] - $target)}]
+      if {$error < $best_error} {
+        set best $index
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      swap_cell $inst $original
+      utl::error FLW 66 "no cell keeps [$inst getName]'s registers within the limit"
+    }
+    swap_cell $inst [lindex $::tuning_cells $best]
+    set means [dict get $tried $best]
+    puts [format "%s takes %s, %+.1f ps from the target at SS" [$inst getName] [[$inst getMaster] getName] \
+      [expr {[dict get $means SS] - $target}]]
+    if {$best_error < 3} break
+  }
+  return $means
+}
+
+proc branch_means {arrivals name} {
+  return [dict map {corner values} [dict get $arrivals $name] {mean $values}]
+}
+
+# Region balance
+# The regions hold between a few and several hundred sinks, so their local
+# trees differ in depth. Each region's gated registers are brought to the
+# latest region's mean arrival at SS by the region driver and the root of its
+# gates' tree. A weak cell there feeds one or two buffers only, so it slows
+# the branch without a slew problem.
+estimate_parasitics -placement
+set arrivals [branch_arrivals]
+set region_target [tcl::mathfunc::max {*}[lmap inst $region_cells {dict get [branch_means $arrivals [$inst getName]] SS}]]
+foreach inst $region_cells {
+  set cells [list $inst]
+  set root [$block findInst clkbuf_0_[[[$inst findITerm Y] getNet] getName]]
+  if {$root ne "NULL"} {
+    lappend cells {*}[head_cells $root]
+  }
+  tune_branch $cells [branch_means $arrivals [$inst getName]] $region_target
+}
+
+# Free register subtrees
+# A branch's free registers (the reset, stop and result buffer registers)
+# hang on a subtree of their own that the tree builder balances against the
+# gates' clock pins, not against the gated registers behind them, so they
+# come about a gate delay and more too early. The buffers at the head of each
+# such subtree take slower cells until the subtree's mean arrival at SS is
+# nearest its branch's gated registers.
+estimate_parasitics -placement
+set arrivals [branch_arrivals]
+foreach key [lsort [dict keys $arrivals *_regs]] {
+  set branch [string range $key 0 end-5]
+  set head [[[$block findNet ${branch}_net_regs] getFirstOutput] getInst]
+  tune_branch [head_cells $head] [branch_means $arrivals $key] [dict get [branch_means $arrivals $branch] SS]
+}
+
+# Late branch delay
+# Each late branch is brought to $late_target_ps after the mean at SS, and no
+# more than $late_limit_ps after it at SS or FF, which leaves room below the
+# port window of 44.5 ps for the routed wires.
+set late_target_ps 34
+set late_limit_ps 39
+estimate_parasitics -placement
+set arrivals [branch_arrivals]
+set all_means [branch_means $arrivals all]
+set limit [dict map {corner value} $all_means {expr {$value + $late_limit_ps}}]
+foreach stage $late_stages {
+  set cells [list $stage]
+  set root [$block findInst clkbuf_0_[[[$stage findITerm Y] getNet] getName]]
+  if {$root ne "NULL"} {
+    lappend cells {*}[head_cells $root]
+  }
+  tune_branch $cells [branch_means $arrivals [$stage getName]] [expr {[dict get $all_means SS] + $late_target_ps}] $limit
+}
+estimate_parasitics -placement
+report_branches [branch_arrivals] $stage_dir/branches.rpt
+
 # Scan chains by clock group
 # The scan stage stitched the chains by place, before there was a tree, so
-# neighbours in a chain sat on different leaves and most of the tree stage's
-# hold buffers went on scan inputs (run5: 11,969). The chains are cut again
-# here from one order in which the flops of each leaf net follow each other:
+# neighbours in a chain sat on different leaves, and each leaf change costs a
+# hold buffer on a scan input. The chains are cut again here from one order
+# in which the flops of each leaf net follow each other:
 # leaves in 16 columns of equal flop count, down the west half of a column
 # and up the east half, and nearest neighbour within a leaf. Each chain keeps
 # its scan input net and its output buffer.
@@ -381,10 +786,10 @@ repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_mar
   -repair_tns 100 -max_buffer_percent 30
 estimate_parasitics -placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 estimate_parasitics -placement
 
+report_branches [branch_arrivals] $stage_dir/branches_final.rpt
 check_supplies 1
 report_stage cts
 write_db $stage_dir/dce.odb

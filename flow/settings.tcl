@@ -58,4 +58,7 @@ set grid_pins {M8 M9}
 set place_density 0.65
 set timing_pass_slack_ps 200
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The global router takes the clock range only for clock nets above the
+# leaves, the trunk and the local trees' inner nets. Nets that reach a
+# register or a clock gate are routed as signals.
+set clock_layers M6-M7
