@@ -348,3 +348,63 @@ the work started. These are the faults it showed, each with its case.
        on the closed database, 1.1 ps short at FF, and +27.8, +14.5 and
        +6.9 ps on the recovered database that is handed off (run12 and run13
        record).
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for the designed clock tree of release 1.1 was reviewed by reading
+and arithmetic before the work started. These are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR1
+     - The plan forbade buffer chains ahead of gates without replacing what
+       they did. In 1.0 the ECO's chains on 16 ingest gates took the
+       reference ingests' input paths from -25.4 to +4.9 ps at SS, and a
+       shorter tree gives back only about 5 ps of capture derate.
+     - blocker
+     - The tree gives each reference ingest a late branch of its own, tuned
+       to 34 ps after the mean at SS and no more than 39 ps at SS or FF, and
+       the ECO no longer edits the clock network.
+     - Tree stage trial t3 (late branches +29 and +33 ps on the placement
+       estimate, run14 record). Not yet checked on routed wires or by
+       sign-off.
+   * - RR2
+     - Hold repaired to 6 ps before the reroute read +4.9 ps at FF after
+       it, since the reroute and extraction took 1.1 ps back.
+     - major
+     - The ECO repairs hold to 8 ps, and the swap stage reads hold at SS, TT
+       and FF on its own extraction and warns under 6 ps.
+     - Tried on a small routed block only; the next routed run.
+   * - RR3
+     - A 10% cut of standard-cell power does not follow from the levers:
+       on estimates the clock network is about 9.5 mW and hold cells about
+       2.9 mW, so the cuts planned give about 6.5%.
+     - major
+     - The target is derived from the measured baseline, 0.25 X + 0.5 H,
+       and the gate size is chosen from measured power.
+     - Baseline rebuilt in run14; its power by group is not yet measured.
+   * - RR4
+     - The baseline, the trials and a clean ``make signoff`` do not fit one
+       run of six hours, and a rebuilt 1.0 is not the released database
+       because 1.0's tree stage does not repeat.
+     - major
+     - Baseline rebuilt as a run of its own, trials from the scan stage's
+       database, the new tree stage without a step whose result varies.
+     - Run14: the baseline's scan database served every trial. The two
+       builds of the new tree stage are not yet compared.
+   * - RR5
+     - Regions of 105 um give five rows, which a balanced binary tree
+       cannot feed, and 350 ps of insertion holds only with a wide trunk.
+     - minor
+     - Eight regions of 65.41 um, and the trunk at double width and spacing
+       on M6 and M7.
+     - Tree stage trials (eight regions of 65.41 um, run14 record). The
+       insertion on routed wires is not yet measured.

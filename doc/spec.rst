@@ -519,9 +519,10 @@ that count is odd. No chain ends on a reset register, which samples ``rst_n``.
 The scan enable reaches every flop through a tree of its own, built along the
 chain order.
 
-The clock tree is a single tree from the ``core_clk`` pin whose sinks are the
-clock gates and the free registers (reset, stop and result buffer). Before the tree is built, the flow reshapes the gates in two ways
-that keep every register's clock edges:
+The clock reaches every register through a clock gate or, for the free
+registers (reset, stop and result buffer), directly from the tree. Before the
+tree is built, the flow reshapes the gates in two ways that keep every
+register's clock edges:
 
 - A gate that is clocked by another gate's output takes the free clock
   instead, with the AND of both enables as its enable. Two gates in a row pass
@@ -539,6 +540,51 @@ sum store's has one), since the equivalence check compares each gate's latch. Ev
 gate drives an SRAM's 25 fF clock pin with a slew of nearly 500 ps at SS, and
 an ``ICGx2`` with 16 scattered registers gave 275 ps at TT (run4), against a
 limit of 60 ps.
+
+The tree itself has two parts. A trunk, placed by the flow from the
+floorplan, carries the clock from the pin to eight regions, and the tree
+builder builds a local tree in each region from its driver to the gates and
+free registers in it. The trunk's wire and buffers are shared by every
+register of a region, so only the local trees are derated apart on a path
+between two registers, and every region sees the same trunk.
+
+The trunk runs down the logic column at the mean x of the clock sinks
+(71.5 um from the core's west edge). A ``BUFx16f`` just inside the north
+edge takes the clock from the pin and drives it to the root buffer at
+mid-height, and from there the trunk splits as a balanced binary tree along
+y: two buffers at a quarter and three quarters of the height, four at the
+eighths, and eight region drivers at the middle of each region. The core's
+523.26 um give regions of 65.41 um. Every path from the pin to a region
+driver has the same five buffers and about 504 um of wire (275 um from the
+pin buffer to the root, then 131, 65 and 33 um). The trunk nets are routed
+at double width and double spacing on M6 and M7, where the flow routes every
+clock net above the leaves. On M7 at double width (about 6.3 ohm/um and
+0.17 fF/um) the wire adds about 45 ps from the pin buffer to the root and
+about 15 ps below it, and the five buffers about 150 ps at SS, so a region
+driver's output stands about 210 ps after the pin at SS.
+
+The reference ingests sit beside their line stores, ingest A in regions 5
+to 7 and ingest B in regions 2 to 4. Their registers capture the input
+streams, whose budget counts from the mean register arrival and whose
+capture clock is early-derated, so each ingest has a late branch of its own:
+a sibling of the nearest region driver followed by a delay stage, chosen in
+the flow so that the ingest's registers clock 34 ps after the mean at SS and
+no more than 39 ps after it at SS or FF. That leaves room below the port
+window of 44.5 ps for the routed wires.
+
+The regions hold between 9 and 584 sinks, so their local trees differ in
+depth. The flow measures each region's mean register arrival at SS and
+gives the region driver, and if needed the root of the region's gate tree,
+the cell from a list of buffers and delay cells that brings it to the
+latest region's. The tree builder gives a region's free registers a subtree
+of their own, which it balances against the gates' clock pins rather than
+the registers behind them, and the head of that subtree is tuned the same
+way. Free registers and the reset registers of each unit are few (one to
+seven a region, and the result buffer's 361).
+
+With a local tree of three or four levels below the region driver (about
+35 ps each at SS) and a gate of about 45 ps, the mean register insertion
+comes to about 390 to 420 ps at SS, against the target of at most 375 ps.
 
 The top level feeds the grid through the block's M8 and M9 pins from its bump
 array. For the static IR drop we take each rail's bumps 54 um apart in two

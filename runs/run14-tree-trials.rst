@@ -1,0 +1,210 @@
+Run14: the release 1.0 baseline rebuild and the first trials of the designed tree
+=================================================================================
+
+Run14 is two things on one machine. The baseline is release 1.0 rebuilt from
+commit 5dc39e5 in a clone of its own with an empty build folder (``make
+flow-final`` on 8 threads, started at 01:15 UTC), because 1.0's build folder
+did not survive. The tree trials are the new tree stage of this release,
+each run on a copy of the flow scripts against the baseline's scan stage
+database, so that every trial starts from the same placement.
+
+Baseline up to the scan stage
+-----------------------------
+
+Stage times on this machine (``build/flow/usage.txt``), against run12's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Peak memory (GiB)
+     - Run12
+   * - synthesis
+     - 6 min 17 s
+     - 0.6
+     - 4 min 14 s
+   * - floorplan
+     - 1 min 19 s
+     - 1.4
+     - 42 s
+   * - power grid
+     - 6 min 15 s
+     - 2.5
+     - 3 min 1 s
+   * - global placement
+     - 7 min 59 s
+     - 2.1
+     - 4 min 41 s
+   * - detailed placement
+     - 7 min 3 s
+     - 3.5
+     - 4 min 7 s
+   * - scan
+     - 9 min 27 s
+     - 3.5
+     - 5 min 17 s
+   * - clock tree (1.0)
+     - 22 min 58 s
+     - 4.4
+     - 15 min 29 s
+   * - global route (1.0)
+     - 47 min 52 s
+     - 5.9
+     - 27 min 10 s
+
+The machine runs each stage 1.5 to 2 times slower than run12's. The scan
+stage's database has SHA-1 ``62fada2e``; the trials read it. The detailed
+route started at 03:03 and grew to 44 GiB within its first routing iteration,
+which left no room for a trial beside it, so the trials below stop at the
+tree stage.
+
+The baseline's own tree stage, for comparison with the trials: 2,325 gate
+clones, 9,783 hold buffers at a 10 ps margin, 124,632 cells, setup -17.9 ps
+at SS and hold +10.5 and +7.8 ps at SS and FF on the placement estimate,
+2,512 leaf changes along the scan chains.
+
+The tree
+--------
+
+The stage builds the trunk by query from the floorplan: the ``core_clk``
+pin's position, the core's height and the mean x of the clock sinks. From
+the log of trial t3::
+
+    2857 clock sinks on the port net
+    trunk at x 71.52 um: 8 buffers, 8 regions of 65.41 um
+    sinks by region from the south: 134, 584, 471, 381, 287, 388, 462, 9
+    late branches: 72 sinks off region 6, 69 sinks off region 3
+
+The reference ingests do not sit beside their pins. Ingest A's registers lie
+in the bands of regions 5 to 7 and ingest B's in regions 2 to 4, next to
+their line stores, so one late branch for both would have spanned 370 um.
+Each ingest got a late branch of its own, hung off the region driver
+nearest the mean of its sinks. The top region holds only nine sinks outside
+the late branch, and region 1 holds the result buffer's 361 free registers.
+
+Trials at the tree stage
+------------------------
+
+Every trial is judged on the stage's own placement estimate. That estimate
+reads the clock wires at one layer's resistance, so its insertion delays are
+not those of the routed tree. 1.0's tree stage read 46 to 85 ps over its
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Clones
+     - Hold buffers
+     - Cells
+     - Setup SS (ps)
+     - Result
+   * - 1.0
+     - the builder's tree from the pin
+     - 2,325
+     - 9,783
+     - 124,632
+     - -17.9
+     - baseline
+   * - t1, t2
+     - first scripts
+     - 2,325
+     -
+     -
+     -
+     - stopped: one late branch for both ingests, and a list search that
+       matched no pattern
+   * - t3
+     - trunk and eight regions, late branch per ingest, region drivers
+       tuned
+     - 2,325
+     - 4,971
+     - 123,355
+     - +4.6
+     - hold buffers halved; free registers 100 ps early
+   * - t4
+     - trunk nets kept from repair
+     - 2,325
+     -
+     -
+     -
+     - stopped: the tree builder's clock net repair tried to buffer the
+       trunk (RSZ-3006); dropped
+   * - t5
+     - as t4 without clock net repair
+     - 2,325
+     -
+     -
+     -
+     - mean insertion 525 ps at SS on the M5 wire estimate; stopped for t7
+   * - t6
+     - gates of up to 24 registers within 36 um
+     - 1,554
+     - 4,172
+     - 120,551
+     - -0.2
+     - 2,800 fewer cells, 1,755 leaf changes; clock slew at TT not measured
+   * - t7
+     - clock wires estimated on M6, leaf clusters of 16 within 30 um
+     - 2,325
+     -
+     -
+     -
+     - stopped for the memory of the baseline's detailed route
+   * - t8
+     - t7 with branch tuning by halving, gate tree roots and free register
+       heads tuned
+     - 2,325
+     - 6,604
+     - 121,918
+     - -33.5
+     - branches balanced in the stage, then 40 to 180 ps off at its end
+
+In t3 the region drivers alone brought the eight regions' gated registers
+within 11 ps of each other (491 to 502 ps at SS). The free registers (reset,
+stop and result buffer registers) came 60 to 120 ps early: the tree builder
+gives a branch's free registers a subtree of their own (``*_regs``) and
+balances it against the gates' clock pins, not against the registers behind
+the gates. t8 added the heads of those subtrees to the tuning, with delay
+cells, which left the small ones 28 to 46 ps short and the result buffer
+within 6 ps.
+
+Why t8 came apart
+-----------------
+
+t8's branch report after tuning and its report at the end of the stage
+disagree (``branches.rpt`` against ``branches_final.rpt``)::
+
+    source      mean_SS after tuning   mean_SS at the end
+    all                  481.0                513.8
+    clock_late_0_1       514.7                665.5
+    clock_region_0       486.1                528.2
+
+No cell had changed master in between. A session on t8's database showed the
+cause: after ``swapMaster`` the estimated wire of the cell's nets is dropped
+until the nets are estimated again, so the timer reads the new cell with its
+pin loads alone::
+
+    as built BUFx2:        394.4 ps at the output
+    swapped to BUFx12:     340.0 ps (no wire)
+    estimated again:       373.6 ps
+    back to BUFx2, nets
+    estimated again:       394.4 ps
+
+Every trial cell was thus read too fast, the weak delay cells by the most.
+The stage now estimates both nets of a swapped cell before timing it
+(commit 10f637d). That fix has not yet run.
+
+Not done in this run
+--------------------
+
+- No trial reached global route, so the trunk's layers, the overflow with
+  the double-width rule and the insertion on routed-layer estimates are
+  unknown.
+- The tree stage was not built twice to compare SHA-1.
+- The gate size (16 or 24 registers) is not chosen: t6 has fewer cells and
+  hold buffers, but its clock slew at TT and its power were not measured.
+- The small free register subtrees (one to seven reset and stop registers
+  per region) stayed 28 to 46 ps early in t8 with three delay cells each.
