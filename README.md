@@ -111,6 +111,31 @@ die of 108.972 x 527.580 um. After the freeze an RTL change needs a reason
 from a report, a review row or a failing test, named in its commit. One has
 been made: d1280dc, from run4's gate-level runs.
 
+### Release 1.1, in progress
+
+Release 1.1 replaces 1.0's builder-made clock tree with a designed one (see
+the specification's section on scan, clock tree and supply feed) and keeps
+the RTL, outline, pins, SRAM places and limits. What stands:
+
+- Release 1.0's closed database is being rebuilt from 5dc39e5 as the
+  baseline (run14); its power by group, insertion by level and hold cells
+  are not yet measured.
+- The new tree stage (10f637d) ran at the tree stage only, on 1.0's scan
+  database (run14 trials, [runs/run14-tree-trials.rst](runs/run14-tree-trials.rst)).
+  In trial t3 it needed 4,971 hold buffers where 1.0's tree stage needed
+  9,783, with 1,277 fewer cells and setup +4.6 ps at SS against -17.9 ps, on
+  the stage's placement estimate. The last trial showed that the branch
+  tuning timed swapped cells without their wire; the fix is in 10f637d but
+  has not run. No trial has reached global route.
+- The ECO (2a464ad) no longer edits the clock, estimates the wire of the
+  nets it repairs, and repairs hold to 8 ps. It was tried on a small routed
+  block only.
+- None of the release 1.1 targets is measured yet. The mean insertion
+  derived in the specification (about 390 to 420 ps at SS) is above the
+  target of 375 ps.
+
+The figures in the table above are release 1.0's.
+
 ## Tools
 
 | tool | used for |
@@ -200,17 +225,24 @@ written.
   reference B's `tuser` input wire, read +7.3 ps and got -4.5 ps once routed.
   The setup swap stage repairs such misses afterwards on the extracted wires,
   by flavour swaps only, so a miss that a swap cannot pay for would still
-  reach the final stage. The cause is not removed.
+  reach the final stage. Since 2a464ad the ECO gives every net that its
+  repairs create or change a wire estimate from placement, while the other
+  nets keep their routed parasitics, and stops if drivers without
+  parasitics grow. That was tried on a small routed block (+45.6 ps read,
+  +41.9 ps extracted, against +45.2 and -17.8 ps before), not yet on the
+  design.
 - In the swap stage's session the timer's worst-slack figure read -1,248 ps
   at SS after the swaps, where the worst path read +7.9 ps and the final
-  stage, in a session of its own, read +7.9 ps too. The stage reports from
-  the worst paths instead; why the figure reads wrong was not found. The
-  stage's own hold guard reads pin slacks in that same session; the final
-  stage and both sign-offs read hold afresh and found it unchanged.
-- `flow/eco_swap.tcl` repeats the clock network trace and the comparison of
-  flavour abstracts of `flow/vt_recovery.tcl` instead of sharing them; a
-  shared file would have changed the recovery script after the release's
-  runs.
+  stage, in a session of its own, read +7.9 ps too. On a small block the
+  same pattern appeared after a clock buffer swap: an endpoint whose
+  required time the swap had invalidated counted with its arrival as its
+  slack until the required times were found again. That the 1.0 figure had
+  this cause is inferred, not shown. Both ECO stages read their figures from
+  worst paths since 2a464ad; the recovery's printed timing summary still
+  reads the running figure, while its decisions use path lists.
+- In release 1.0, `flow/eco_swap.tcl` repeats the clock network trace and
+  the comparison of flavour abstracts of `flow/vt_recovery.tcl`. Since
+  2a464ad both use `flow/eco_common.tcl`.
 - The sign-off command's `lock` check reads "not applicable" in a clone with
   no locked copy beside it, so neither release sign-off compared the lock;
   CI compares it through `make ci`.
@@ -226,23 +258,28 @@ written.
   build had the same databases (SHA-1), but the clock tree stage's mirroring
   step (`optimize_mirroring`) gave three different results in three builds
   of the same database, and the builds part from there (run12: global route's
-  setup estimate at SS -8.7 ps against run11's -25.6 ps).
+  setup estimate at SS -8.7 ps against run11's -25.6 ps). The new tree stage
+  (10f637d) has no such step; two builds of it have not yet been compared.
 - Hold at FF is +4.9 ps in the closed database of the release, short of
   the 6 ps margin that the ECO repairs to before its reroute, so the chip's
   flat timing has less than the planned room at FF (design review, CR5). The
   recovered database, which is the one handed off, reads +6.9 ps at FF.
+  Since 2a464ad the ECO repairs hold to 8 ps; that has not yet run on the
+  design.
 - The figures in [doc/integration.rst](doc/integration.rst) come from run10's
   recovered database and its views, not from the release's; the release's
   views were built and read by their check in run13, but the document's
   figures were not measured again on them.
-- Sixteen clock gates of the reference ingests take their clock through a
-  buffer chain that the ECO adds, so that their registers capture input paths
+- In release 1.0, sixteen clock gates of the reference ingests take their
+  clock through a buffer chain that the ECO adds, so that their registers capture input paths
   later. Their registers stand up to 38.5 ps after the mean at SS in the
   release's closed database and 38.8 ps in its recovered one (limit
   44.5 ps). The input paths themselves are long: reference A's `tuser` path
   crosses the ingest three times (run6's routed timing), and no stage places
-  port registers or their logic by their pins.
-- The tree builder clocks the block's few free registers through a subtree
+  port registers or their logic by their pins. The new tree stage gives each
+  reference ingest a late branch in the tree instead, and the ECO no longer
+  edits the clock.
+- In release 1.0, the tree builder clocks the block's few free registers through a subtree
   whose middle leaves hang on one 150 um net; the ECO moves the fifteen late
   ones onto leaf buffers of their own on the extracted arrivals. The tree
   stage itself is unchanged, with an insertion delay of about 453 ps at SS,
