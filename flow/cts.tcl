@@ -358,6 +358,113 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
 estimate_parasitics -placement
 detailed_placement
 
+# Free registers at the gates' level
+# The tree builder gives a branch's free registers a subtree of their own
+# (a net named *_regs), which it balances against the gates' clock pins and
+# not against the registers behind the gates, so they come early. Where the
+# subtree holds no more registers than a leaf cluster, it is taken out, and
+# each group of its registers hangs on one buffer that takes its clock from
+# the leaf net of the nearest gate of the branch, as a gate clone would. The
+# buffer's cell is chosen with the branches below.
+proc clock_subtree {net} {
+  set buffers {}
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+set free_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set free_buffers {}
+set free_nets {}
+foreach net [$block getNets] {
+  if {[string match clock_*_net_regs [$net getName]]} {
+    lappend free_nets $net
+  }
+}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $free_nets] {
+  set head [[$net getFirstOutput] getInst]
+  set branch_net [[$head findITerm A] getNet]
+  lassign [clock_subtree $net] buffers registers
+  if {[llength $registers] > $leaf_sinks} continue
+  set gate_pins [lmap iterm [lindex [clock_subtree $branch_net] 1] {
+    expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
+  foreach inst [concat [list $head] $buffers] {
+    foreach iterm [$inst getITerms] {
+      set old [$iterm getNet]
+      if {$old eq "NULL" || [$old getSigType] in {POWER GROUND}} continue
+      $iterm disconnect
+      if {$old ne $branch_net && [llength [$old getITerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  set points [lmap iterm $registers {list $iterm {*}[iterm_xy $iterm]}]
+  foreach group [split_groups $points $leaf_sinks [expr {round($leaf_span_um * $dbu)}]] {
+    lassign [mean_xy $group] x y
+    set nearest ""
+    set distance Inf
+    foreach pin $gate_pins {
+      lassign [iterm_xy $pin] pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) < $distance} {
+        set nearest $pin
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 67 "[$branch_net getName] has no clock gate for its free registers"
+    }
+    set buffer [place_clock_buffer clock_free_[llength $free_buffers] $free_master $x $y [$nearest getNet]]
+    move_sinks $group [[$buffer findITerm Y] getNet]
+    lappend free_buffers $buffer
+  }
+}
+puts "[llength $free_buffers] free register buffers at the gates' level"
+
+# Region drivers
+# The tree builder puts a root buffer of its own behind each region driver.
+# A driver whose only load is that root buffer is taken out, and the root
+# buffer takes its clock from the trunk, which saves a stage on every path.
+set region_heads {}
+foreach inst $region_cells {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne [$block findInst clkbuf_0_[[[$inst findITerm Y] getNet] getName]]} {
+    lappend region_heads $inst
+    continue
+  }
+  set trunk_net [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set load [lindex $loads 0]
+  $load disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $load connect $trunk_net
+  lappend region_heads [$load getInst]
+}
+puts "region heads: [join [lmap inst $region_heads {$inst getName}] {, }]"
+estimate_parasitics -placement
+detailed_placement
+
 # Clock arrivals by branch
 # Each register's arrival is read at SS and FF, midway between its early and
 # late latency as the port budgets count it, and filed under the region
@@ -367,7 +474,7 @@ read_constraints
 estimate_parasitics -placement
 # The branch above a register: its region driver or late stage, with
 # "_regs" added where the tree builder gave the branch's free registers a
-# subtree of their own.
+# subtree of their own, or the name of the free register buffer above it.
 proc clock_source {iterm} {
   set suffix ""
   while 1 {
@@ -380,8 +487,11 @@ proc clock_source {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[regexp {^clock_(region_\d+|late_\d+_1)$} [$inst getName]]} {
-      return [$inst getName]$suffix
+    if {[string match clock_free_* [$inst getName]]} {
+      set suffix /[$inst getName]
+    }
+    if {[regexp {^(?:clkbuf_0_)?(clock_(?:region_\d+|late_\d+_1))(?:_net)?$} [$inst getName] -> branch]} {
+      return $branch$suffix
     }
     set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} {
@@ -466,11 +576,14 @@ proc swap_cell {inst master} {
   }
 }
 
-# Cells for tuning a branch, from the fastest to the slowest at a light load
+# Cells for tuning a branch, from the fastest to the slowest at a light load.
+# A cell that drives registers stops at BUFx3, which keeps their clock slew
+# within the limit at TT; the delay cells serve only ahead of other buffers.
 set tuning_cells {}
 foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
   lappend tuning_cells [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
+set register_driver_last 5
 
 # The cells of a branch's head that can be tuned: the given cell and each
 # single load after it that is a buffer, down to the first branching.
@@ -501,6 +614,11 @@ proc tune_branch {cells means target {limit {}}} {
     set tried {}
     set low 0
     set high [expr {[llength $::tuning_cells] - 1}]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] eq "NULL"} {
+        set high $::register_driver_last
+      }
+    }
     while {$low <= $high} {
       set middle [expr {($low + $high) / 2}]
       swap_cell $inst [lindex $::tuning_cells $middle]
@@ -548,29 +666,38 @@ proc branch_means {arrivals name} {
 # the branch without a slew problem.
 estimate_parasitics -placement
 set arrivals [branch_arrivals]
-set region_target [tcl::mathfunc::max {*}[lmap inst $region_cells {dict get [branch_means $arrivals [$inst getName]] SS}]]
-foreach inst $region_cells {
+set region_names {}
+for {set region 0} {$region < $regions} {incr region} {
+  lappend region_names clock_region_$region
+}
+set region_target [tcl::mathfunc::max {*}[lmap name $region_names {dict get [branch_means $arrivals $name] SS}]]
+foreach inst $region_heads name $region_names {
   set cells [list $inst]
   set root [$block findInst clkbuf_0_[[[$inst findITerm Y] getNet] getName]]
   if {$root ne "NULL"} {
     lappend cells {*}[head_cells $root]
+  } else {
+    set cells [head_cells $inst]
   }
-  tune_branch $cells [branch_means $arrivals [$inst getName]] $region_target
+  tune_branch $cells [branch_means $arrivals $name] $region_target
 }
 
-# Free register subtrees
-# A branch's free registers (the reset, stop and result buffer registers)
-# hang on a subtree of their own that the tree builder balances against the
-# gates' clock pins, not against the gated registers behind them, so they
-# come about a gate delay and more too early. The buffers at the head of each
-# such subtree take slower cells until the subtree's mean arrival at SS is
-# nearest its branch's gated registers.
+# Free registers
+# The free register subtrees that stayed, the result buffer's, have the
+# buffers at their head take slower cells until the subtree's mean arrival
+# at SS is nearest its branch's gated registers.
 estimate_parasitics -placement
 set arrivals [branch_arrivals]
 foreach key [lsort [dict keys $arrivals *_regs]] {
   set branch [string range $key 0 end-5]
   set head [[[$block findNet ${branch}_net_regs] getFirstOutput] getInst]
   tune_branch [head_cells $head] [branch_means $arrivals $key] [dict get [branch_means $arrivals $branch] SS]
+}
+
+# Each free register buffer is brought to its branch's gated registers.
+foreach key [lsort [dict keys $arrivals */clock_free_*]] {
+  lassign [split $key /] branch name
+  tune_branch [list [$block findInst $name]] [branch_means $arrivals $key] [dict get [branch_means $arrivals $branch] SS]
 }
 
 # Late branch delay
