@@ -415,6 +415,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     odb::dbInst_destroy $inst
   }
   set points [lmap iterm $registers {list $iterm {*}[iterm_xy $iterm]}]
+  set old_nets [lsort -unique [lmap iterm $registers {$iterm getNet}]]
   foreach group [split_groups $points $leaf_sinks [expr {round($leaf_span_um * $dbu)}]] {
     lassign [mean_xy $group] x y
     set nearest ""
@@ -432,6 +433,11 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     set buffer [place_clock_buffer clock_free_[llength $free_buffers] $free_master $x $y [$nearest getNet]]
     move_sinks $group [[$buffer findITerm Y] getNet]
     lappend free_buffers $buffer
+  }
+  foreach old $old_nets {
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
   }
 }
 puts "[llength $free_buffers] free register buffers at the gates' level"
