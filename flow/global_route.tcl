@@ -97,3 +97,9 @@ puts $out "overflow_after_repair $overflow_last"
 puts $out "congestion_markers_after_repair $markers_last"
 close $out
 write_db $stage_dir/dce.odb
+
+# Clock on the routed estimate
+# Register arrivals by corner, and the layers that the router gave the trunk.
+source $flow_dir/../scripts/clock_report.tcl
+clock_report $stage_dir/clock_report.txt {SS FF}
+report_wire_length -net [get_nets clock_trunk_*] -global_route -verbose -file $stage_dir/trunk_layers.rpt
