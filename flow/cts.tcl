@@ -461,10 +461,12 @@ foreach inst $region_cells {
   set trunk_net [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set load [lindex $loads 0]
+  $trunk_net setDoNotTouch 0
   $load disconnect
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   $load connect $trunk_net
+  $trunk_net setDoNotTouch 1
   lappend region_heads [$load getInst]
 }
 puts "region heads: [join [lmap inst $region_heads {$inst getName}] {, }]"
