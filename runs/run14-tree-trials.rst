@@ -52,6 +52,17 @@ Stage times on this machine (``build/flow/usage.txt``), against run12's:
      - 47 min 52 s
      - 5.9
      - 27 min 10 s
+   * - detailed route (1.0)
+     - 2 h 27 min
+     - 45.0
+     - 96 min
+
+The detailed route took 2 h 27 min at a peak of 45.0 GiB (run12: 96 min,
+44.8 GiB) and ended with 0 violations. The baseline was stopped there, at
+05:33, before its ECO: the ECO needs the machine's memory for another two
+hours, in which no tree trial could run. Its ECO, swap and final stages,
+and the baseline's measurements, follow in the next run from this build
+folder (``make flow-final`` redoes only what is missing).
 
 The machine runs each stage 1.5 to 2 times slower than run12's. The scan
 stage's database has SHA-1 ``62fada2e``; the trials read it. The detailed
