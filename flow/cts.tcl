@@ -443,31 +443,40 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 puts "[llength $free_buffers] free register buffers at the gates' level"
 
 # Region drivers
-# The tree builder puts a root buffer of its own behind each region driver.
-# A driver whose only load is that root buffer is taken out, and the root
-# buffer takes its clock from the trunk, which saves a stage on every path.
+# The tree builder puts root buffers of its own behind each region driver,
+# one for the gates and one for a subtree of free registers where it made
+# one. A driver that feeds only such root buffers is taken out, and they
+# take their clock from the trunk, which saves a stage on every path.
 set region_heads {}
 foreach inst $region_cells {
+  set output [[$inst findITerm Y] getNet]
   set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne [$block findInst clkbuf_0_[[[$inst findITerm Y] getNet] getName]]} {
+  set root [$block findInst clkbuf_0_[$output getName]]
+  set roots [lmap iterm $loads {
+    set load [$iterm getInst]
+    expr {$load eq $root || [string match clkbuf_regs_* [$load getName]] ? $iterm : [continue]}
+  }]
+  if {$root eq "NULL" || [llength $roots] != [llength $loads]} {
     lappend region_heads $inst
     continue
   }
   set trunk_net [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set load [lindex $loads 0]
   $trunk_net setDoNotTouch 0
-  $load disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+  }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-  $load connect $trunk_net
+  foreach iterm $loads {
+    $iterm connect $trunk_net
+  }
   $trunk_net setDoNotTouch 1
-  lappend region_heads [$load getInst]
+  lappend region_heads $root
 }
 puts "region heads: [join [lmap inst $region_heads {$inst getName}] {, }]"
 estimate_parasitics -placement
@@ -487,8 +496,8 @@ proc clock_source {iterm} {
   set suffix ""
   while 1 {
     set net [$iterm getNet]
-    if {[string match *_regs [$net getName]]} {
-      set suffix _regs
+    if {[regexp {^(clock_(?:region_\d+|late_\d+_1))_net_regs$} [$net getName] -> branch]} {
+      return ${branch}_regs
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
