@@ -141,4 +141,5 @@ include flow/Makefile.inc
 include flow/vt.mk
 include handoff.mk
 include scripts/checks.mk
+include scripts/clock.mk
 include tests/proofs/Makefile
