@@ -398,8 +398,9 @@ and arithmetic before the work started. These are the faults it showed.
      - major
      - Baseline rebuilt as a run of its own, trials from the scan stage's
        database, the new tree stage without a step whose result varies.
-     - Run14: the baseline's scan database served every trial. The two
-       builds of the new tree stage are not yet compared.
+     - Run14: the baseline's scan database served every trial, and two
+       builds of the new tree stage at 8 threads (t10, t10b) gave the same
+       database.
    * - RR5
      - Regions of 105 um give five rows, which a balanced binary tree
        cannot feed, and 350 ps of insertion holds only with a wide trunk.

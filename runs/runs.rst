@@ -198,6 +198,18 @@ fillers.
      - 125,052
      - 54,760
      - `run12-release.rst <run12-release.rst>`_
+   * - run14
+     - 5dc39e5 (baseline); 2f0801c (tree trial t10)
+     - baseline: 1.0 rebuilt to the detailed route, stopped before the ECO;
+       trials of the designed tree at the tree stage on its scan database
+     - +2.7 (t10, tree stage)
+     - 0 (t10, tree stage)
+     - +19.5 / +9.6 (t10, tree stage)
+     - not routed (t10); 0 (baseline, router)
+     - 0 (baseline, router)
+     - 121,866 (t10, tree stage)
+     - 54,760
+     - `run14-tree-trials.rst <run14-tree-trials.rst>`_
 
 First synthesis
 ---------------

@@ -122,11 +122,13 @@ the RTL, outline, pins, SRAM places and limits. What stands:
   are not yet measured.
 - The new tree stage (10f637d) ran at the tree stage only, on 1.0's scan
   database (run14 trials, [runs/run14-tree-trials.rst](runs/run14-tree-trials.rst)).
-  In trial t3 it needed 4,971 hold buffers where 1.0's tree stage needed
-  9,783, with 1,277 fewer cells and setup +4.6 ps at SS against -17.9 ps, on
-  the stage's placement estimate. The last trial showed that the branch
-  tuning timed swapped cells without their wire; the fix is in 10f637d but
-  has not run. No trial has reached global route.
+  Trial t10 (2f0801c) needed 6,845 hold buffers where 1.0's tree stage
+  needed 9,783, with 2,766 fewer cells and setup +2.7 ps at SS against
+  -17.9 ps, on the stage's placement estimate; two builds of it gave the
+  same database. Registers outside the late branches still spread over
+  79 ps at SS on that estimate, against the skew target of 45 ps, and the
+  hold buffers are not yet half of 1.0's. Changes made since t10 have not
+  run.
 - The ECO (2a464ad) no longer edits the clock, estimates the wire of the
   nets it repairs, and repairs hold to 8 ps. It was tried on a small routed
   block only.
@@ -259,7 +261,8 @@ written.
   step (`optimize_mirroring`) gave three different results in three builds
   of the same database, and the builds part from there (run12: global route's
   setup estimate at SS -8.7 ps against run11's -25.6 ps). The new tree stage
-  (10f637d) has no such step; two builds of it have not yet been compared.
+  (10f637d) has no such step, and two builds of it at 8 threads gave the
+  same database (run14, trials t10 and t10b).
 - Hold at FF is +4.9 ps in the closed database of the release, short of
   the 6 ps margin that the ECO repairs to before its reroute, so the chip's
   flat timing has less than the planned room at FF (design review, CR5). The
