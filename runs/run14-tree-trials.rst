@@ -253,11 +253,64 @@ that driver out as well is committed (5cfdb8d) and not yet run.
 The stage inserted 6,845 hold buffers, more than t3's 4,971 and short of
 half of 1.0's 9,783. Where they go was not yet examined.
 
+t10 at global route
+-------------------
+
+t10 went on through the global route stage (commit 2f0801c's script, 8
+threads, 39 minutes). The router left no overflow, before or after the
+stage's repair, and gave the trunk M7 for its vertical runs and M6 for its
+short jogs (``trunk_layers.rpt``)::
+
+    net                     total_wl  M6_wl   M7_wl
+    clock_trunk_pin_net       279.3   17.67  261.63
+    clock_trunk_root_net      264.48   1.14  263.34
+    clock_trunk_1_0_net       136.23   3.42  132.81
+    clock_trunk_2_1_net        88.35  21.66   66.69
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - 1.0 (baseline rebuild)
+     - t10
+   * - cells
+     - 124,707
+     - 121,940
+   * - overflow, first and after repair
+     - 0 / 0
+     - 0 / 0
+   * - setup at SS after repair (ps)
+     - -25.6
+     - +5.4
+   * - hold at SS / FF (ps)
+     - -0.7 / +0.8
+     - +11.9 / +7.1
+
+The stage's clock report, on the global route's layer estimate
+(``clock_report.txt``)::
+
+    corner  min_ps  mean_ps  max_ps  skew_ps  port_early  port_late
+    SS       354.7    418.7   467.8    113.2       -21.6      +49.1
+    FF       214.2    251.0   282.6     68.4       -13.0      +31.2
+
+The mean insertion falls from 477 ps on the tree stage's estimate to 419 ps
+here, as the trunk's wire moves from the M6 estimate to its routed layer. On
+this estimate the late branches' port registers stand up to 49.1 ps after
+the mean at SS, over the port window of 44.5 ps, while the tree stage had
+tuned them to 30 to 36 ps on its own estimate. 1.0's extracted mean at the
+same point of its flow was 455.0 ps (``make clock-levels`` on its detailed
+route).
+
 Not done in this run
 --------------------
 
 - The unequal path depth inside regions 2 and 3, and the hold buffer count,
   are not yet understood.
+- The late branches are tuned on the tree stage's estimate, which places
+  them 13 to 15 ps earlier than the global route's; the target must allow
+  for that, or the tuning must read a closer estimate of the trunk.
+- The mean insertion of 419 ps at SS on the global route's estimate is over
+  the target of 375 ps.
 - The gate size (16 or 24 registers) is not chosen: t6 has fewer cells and
   hold buffers, but its clock slew at TT and its power were not measured.
 - The small free register subtrees (one to seven reset and stop registers

@@ -127,8 +127,11 @@ the RTL, outline, pins, SRAM places and limits. What stands:
   -17.9 ps, on the stage's placement estimate; two builds of it gave the
   same database. Registers outside the late branches still spread over
   79 ps at SS on that estimate, against the skew target of 45 ps, and the
-  hold buffers are not yet half of 1.0's. Changes made since t10 have not
-  run.
+  hold buffers are not yet half of 1.0's. At global route t10 had no
+  overflow, the trunk on M7 and M6, setup +5.4 ps at SS (1.0's rebuild:
+  -25.6 ps) and a mean insertion of 419 ps at SS on the router's layer
+  estimate, with the late branches' port registers up to 49.1 ps after the
+  mean, over the 44.5 ps window. Changes made since t10 have not run.
 - The ECO (2a464ad) no longer edits the clock, estimates the wire of the
   nets it repairs, and repairs hold to 8 ps. It was tried on a small routed
   block only.
