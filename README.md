@@ -135,6 +135,9 @@ the RTL, outline, pins, SRAM places and limits. What stands:
 - The ECO (2a464ad) no longer edits the clock, estimates the wire of the
   nets it repairs, and repairs hold to 8 ps. It was tried on a small routed
   block only.
+- Power by group (`scripts/power.mk`, for the measurements of both
+  releases) ran on the 1.0 rebuild's global-route database only; it is not
+  yet included by the Makefile.
 - None of the release 1.1 targets is measured yet. The mean insertion
   derived in the specification (about 390 to 420 ps at SS) is above the
   target of 375 ps.
@@ -196,7 +199,7 @@ minutes and a whole detailed route
 Other targets: `make sim` (the twelve testbench runs at four lanes),
 `make sim-lanes3` (the same at three lanes, outside sign-off; 2.91 pixels a
 cycle, 32/33 of a pixel per lane per cycle by design), `make model-test`,
-`make proofs` (five proofs, about 20 minutes), `make flow-STAGE` for each stage (`synth`,
+`make proofs` (five proofs, about 20 minutes), `make clock-levels CLOCK_DB=... [CLOCK_LATE=clock_late_*]` (register clock arrivals, skew and insertion by level at SS, TT and FF), `make flow-STAGE` for each stage (`synth`,
 `floorplan`, `pdn`, `global-place`, `detail-place`, `scan`, `cts`,
 `global-route`, `detail-route`, `eco`, `eco-swap`, `final`), and for each own check a
 `-fails` target that runs it on a broken copy and must see it fail. A stage is
