@@ -142,4 +142,5 @@ include flow/vt.mk
 include handoff.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include scripts/power.mk
 include tests/proofs/Makefile

@@ -135,9 +135,13 @@ the RTL, outline, pins, SRAM places and limits. What stands:
 - The ECO (2a464ad) no longer edits the clock, estimates the wire of the
   nets it repairs, and repairs hold to 8 ps. It was tried on a small routed
   block only.
-- Power by group (`scripts/power.mk`, for the measurements of both
-  releases) ran on the 1.0 rebuild's global-route database only; it is not
-  yet included by the Makefile.
+- Power by group at TT on the workload activity (`make power-groups`, for
+  the measurements of both releases) ran on the 1.0 rebuild's global-route
+  and detailed-route databases only (standard cells 48.6 and 47.1 mW, clock
+  network 12.6 and 11.8 mW, 9,783 hold buffers at 0.4 mW), not yet on a
+  closed database. Its must-fail run stopped at 9.9% annotated pins, as it
+  must. The activity comes from a zero-delay run, so glitch power is left
+  out.
 - None of the release 1.1 targets is measured yet. The mean insertion
   derived in the specification (about 390 to 420 ps at SS) is above the
   target of 375 ps.
