@@ -301,6 +301,15 @@ tuned them to 30 to 36 ps on its own estimate. 1.0's extracted mean at the
 same point of its flow was 455.0 ps (``make clock-levels`` on its detailed
 route).
 
+.. image:: run14-t10-placed.png
+   :height: 400
+
+*t10's global route database, drawn by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``: cells coloured by unit, the trunk, region,
+late branch, free register and tree builder's clock buffers in bright red,
+the SRAM column in grey on the west edge. It shows placement only, so the
+trunk's wire is not drawn.*
+
 Not done in this run
 --------------------
 

@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set unit macro
+  } elseif {[regexp {^(clock_trunk|clock_region|clock_late|clock_free|clkbuf)_} $name]} {
+    set unit clock
   } elseif {[regexp {^u_(shift_estimator|compare)\.(u_[a-z_]+|g_lane)} $name -> top unit]} {
   } elseif {[regexp {^(u_[a-z_]+)} $name -> unit]} {
   } else {

@@ -14,7 +14,7 @@ COLOURS = {
     "u_row_fetch_a": 0xd62728, "u_row_fetch_b": 0xff9896,
     "g_lane": 0xff7f0e, "u_arbitration": 0x8c564b, "u_result_fifo": 0xe377c2,
     "u_solver_a": 0xbcbd22, "u_solver_b": 0xdbdb8d, "u_sum_store": 0x7f7f7f,
-    "u_control": 0x000000,
+    "u_control": 0x000000, "clock": 0xff0000,
 }
 OTHER = 0xd9d9d9
 
