@@ -146,7 +146,13 @@ the RTL, outline, pins, SRAM places and limits. What stands:
   derived in the specification (about 390 to 420 ps at SS) is above the
   target of 375 ps.
 
-The figures in the table above are release 1.0's.
+The figures in this section come from run14: the baseline rebuilt from
+5dc39e5 and tree trial t10 at commit 2f0801c
+([runs/run14-tree-trials.rst](runs/run14-tree-trials.rst), with a placed
+picture of t10). Closed for 1.1: the stage stamp race, and a tree stage that
+repeats bit for bit. Open: every release 1.1 target, the routed closure,
+the recovery and views, and the release run. The figures in the table
+above are release 1.0's.
 
 ## Tools
 
