@@ -13,11 +13,13 @@ CLOCK_SPEF ?= $(wildcard $(dir $(CLOCK_DB))dce.spef)
 # Clock net or clock cell name patterns of the late branch, empty for none
 CLOCK_LATE ?=
 CLOCK_THREADS ?= 2
+# Without a SPEF: placement, or global_route for the database's global route
+CLOCK_WIRES ?= placement
 
 # The database is no prerequisite, so that asking for the report never
 # starts a flow stage. A missing file stops the script.
 clock_levels = FLOW_BUILD=$(abspath $(CLOCK_BUILD)) FLOW_HOME=$(FLOW_HOME) CLOCK_THREADS=$(CLOCK_THREADS) \
-	CLOCK_DB=$(abspath $(1)) CLOCK_SPEF="$(if $(2),$(abspath $(2)))" CLOCK_LATE="$(3)" \
+	CLOCK_DB=$(abspath $(1)) CLOCK_SPEF="$(if $(2),$(abspath $(2)))" CLOCK_LATE="$(3)" CLOCK_WIRES=$(CLOCK_WIRES) \
 	CLOCK_REPORT=$(abspath $(4)) $(PYTHON) scripts/stage_usage.py $(CLOCK_BUILD)/usage.txt $(5) -- \
 	$(OPENROAD) scripts/clock_levels.tcl
 

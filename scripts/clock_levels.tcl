@@ -43,13 +43,29 @@ if {$spef ne ""} {
   set ::clock_tree_built 1
   read_constraints
 } else {
+  # CLOCK_WIRES=global_route estimates the wires from the global route that
+  # the database holds, as the global route stage times them; otherwise from
+  # placement.
+  set wires [expr {[info exists ::env(CLOCK_WIRES)] ? [string trim $::env(CLOCK_WIRES)] : "placement"}]
+  if {$wires eq "global_route"} {
+    set guides 0
+    foreach net [$block getNets] {
+      incr guides [llength [$net getGuides]]
+    }
+    if {$guides == 0} {
+      utl::error FLW 112 "$database holds no global route"
+    }
+    set option -global_routing
+  } elseif {$wires eq "placement"} {
+    set option -placement
+  } else {
+    utl::error FLW 113 "CLOCK_WIRES is $wires, not placement or global_route"
+  }
   set_parasitics
-  read_constraints
-  estimate_parasitics -placement
-  set parasitics "estimated from placement (estimate_parasitics -placement)"
   set ::clock_tree_built 1
   read_constraints
-  estimate_parasitics -placement
+  estimate_parasitics $option
+  set parasitics "estimated (estimate_parasitics $option)"
 }
 puts "loaded in [expr {[clock seconds] - $started}] s"
 
