@@ -324,3 +324,68 @@ Not done in this run
   hold buffers, but its clock slew at TT and its power were not measured.
 - The small free register subtrees (one to seven reset and stop registers
   per region) stayed 28 to 46 ps early in t8 with three delay cells each.
+
+Run14, second part: the baseline closed, trial t11 and what it showed
+---------------------------------------------------------------------
+
+Baseline closed. ``make flow-final`` in the baseline's build folder,
+started at 11:34 UTC on 8 threads, redid only the ECO, swap and final
+stages (``build/flow/usage.txt``)::
+
+    eco        5000 s   46.6 GiB
+    eco_swap    311 s    4.0 GiB
+    final       611 s    4.8 GiB
+    gds          20 s    0.7 GiB
+
+The ECO's log: ``after input path capture clocks: setup SS 4.8, hold SS
+-27.3, hold FF -12.1`` and ``40 delay cells, 2 chains ahead of their
+endpoint``. The final stage's report reads setup +3.9 ps at SS and hold
++15.7 and +5.9 ps at SS and FF, the same figures as the clean-checkout
+build of 1.0 described under release 1.1 in the README, and 125,058 placed
+cells (LVT 41.4%, RVT 57.8%, SLVT 0.7%). Its netlist holds 9,783 hold
+buffers of the tree stage (``hold<N>``) and 40 of the ECO
+(``eco_hold_<N>``). Power by group and insertion by level on this database
+were started at 14:20 UTC; their figures are not in this record.
+
+Trial t11 (the tree stage of commit 5cfdb8d with its global route, 8
+threads): tree stage 1,794 s at 4.7 GiB, global route 1,698 s at 5.8 GiB.
+The global route reads overflow 0, setup +2.1 ps at SS, hold +13.3 and
++6.7 ps at SS and FF, 122,048 cells and 6,817 hold buffers. Its clock
+report: mean 410.7 ps at SS, skew 112.2 ps, port registers -17.9 to
++50.2 ps against the mean (window 44.5 ps). Region 1 now loses its driver,
+and the regions' means at SS on the tree stage's estimate lie within 461 to
+471 ps.
+
+What the register arrivals of t11 show. Each register's arrival at SS on
+the global route's estimate was listed with the clock cells above it (an
+analysis session, not a flow step):
+
+- Two gates hang one level above the leaves, on a first-level buffer of the
+  tree builder: ``u_moments_a.u_gate.u_icg_5`` in region 3 (14 registers,
+  349.2 to 350.0 ps) and ``u_moments_b.g_line[2].u_gate.u_icg_9`` in
+  region 2 (16 registers, 354.6 to 356.2 ps). All other registers of a
+  region are at one depth. These two gates are the "unequal path depth" of
+  regions 2 and 3 and set the minimum of the skew.
+- Outside the late branches (26,204 registers, mean 408.5 ps) the 1st and
+  99.9th percentiles are 391.2 and 429.8 ps. Of 2,370 gates, 18 (146
+  registers) sit more than 20 ps before the mean and none more than 25 ps
+  after it. Without the two shallow gates the skew outside the late
+  branches is 57 ps (373.2 to 430.6 ps); with the 18 early gates at the
+  mean it would be about 43 ps.
+- The late branches span 420.7 to 456.3 ps and 413.6 to 461.4 ps at one
+  depth. They were tuned to put their mean 34 ps after the mean of all
+  registers, so their latest port registers land at about +50 ps: the
+  overshoot is the branches' own spread, not an estimate offset between the
+  tree stage and the global route, as the first part of this record
+  supposed (t10's tree stage already read +49.5 ps for the latest late
+  register).
+
+Changes that follow, for the next trial: move a gate that the tree builder
+hangs above the leaf level to the nearest leaf buffer of its branch; give a
+gate whose registers come more than about 15 ps before their reference a
+buffer ahead of its clock pin, tuned to the reference; tune each late
+branch on its latest port register rather than its mean. None of these is
+written or run yet. The mean insertion (410.7 ps at SS on the global
+route's estimate) stays over the 375 ps target: the trunk reaches the
+region heads at about 206 ps, and the region heads are slowed by 25 to
+30 ps to meet the slowest region.
