@@ -117,9 +117,11 @@ Release 1.1 replaces 1.0's builder-made clock tree with a designed one (see
 the specification's section on scan, clock tree and supply feed) and keeps
 the RTL, outline, pins, SRAM places and limits. What stands:
 
-- Release 1.0's closed database is being rebuilt from 5dc39e5 as the
-  baseline (run14); its power by group, insertion by level and hold cells
-  are not yet measured.
+- Release 1.0's closed database was rebuilt from 5dc39e5 as the baseline
+  (run14): setup +3.9 ps at SS, hold +15.7 and +5.9 ps at SS and FF,
+  125,058 placed cells, 9,823 hold buffers (9,783 from the tree stage, 40
+  from the ECO). Its power by group and insertion by level on that closed
+  database are not yet recorded.
 - The new tree stage (10f637d) ran at the tree stage only, on 1.0's scan
   database (run14 trials, [runs/run14-tree-trials.rst](runs/run14-tree-trials.rst)).
   Trial t10 (2f0801c) needed 6,845 hold buffers where 1.0's tree stage
@@ -131,7 +133,12 @@ the RTL, outline, pins, SRAM places and limits. What stands:
   overflow, the trunk on M7 and M6, setup +5.4 ps at SS (1.0's rebuild:
   -25.6 ps) and a mean insertion of 419 ps at SS on the router's layer
   estimate, with the late branches' port registers up to 49.1 ps after the
-  mean, over the 44.5 ps window. Changes made since t10 have not run.
+  mean, over the 44.5 ps window. Trial t11 (5cfdb8d) at global route:
+  overflow 0, setup +2.1 ps at SS, 6,817 hold buffers, mean insertion
+  410.7 ps, port registers up to +50.2 ps. Its skew has three causes found
+  in run14: two gates hung one level above the leaves (regions 2 and 3,
+  about 55 ps early), 18 early gates, and late branches tuned on their mean
+  rather than their latest port register. The fixes are not yet written.
 - The ECO (2a464ad) no longer edits the clock, estimates the wire of the
   nets it repairs, and repairs hold to 8 ps. It was tried on a small routed
   block only.
@@ -147,7 +154,7 @@ the RTL, outline, pins, SRAM places and limits. What stands:
   target of 375 ps.
 
 The figures in this section come from run14: the baseline rebuilt from
-5dc39e5 and tree trial t10 at commit 2f0801c
+5dc39e5, and tree trials t10 at commit 2f0801c and t11 at 5cfdb8d
 ([runs/run14-tree-trials.rst](runs/run14-tree-trials.rst), with a placed
 picture of t10). Closed for 1.1: the stage stamp race, and a tree stage that
 repeats bit for bit. Open: every release 1.1 target, the routed closure,
