@@ -344,8 +344,25 @@ endpoint``. The final stage's report reads setup +3.9 ps at SS and hold
 build of 1.0 described under release 1.1 in the README, and 125,058 placed
 cells (LVT 41.4%, RVT 57.8%, SLVT 0.7%). Its netlist holds 9,783 hold
 buffers of the tree stage (``hold<N>``) and 40 of the ECO
-(``eco_hold_<N>``). Power by group and insertion by level on this database
-were started at 14:20 UTC; their figures are not in this record.
+(``eco_hold_<N>``). Insertion by level on this database, from ``make clock-levels``
+with its extracted SPEF (CLOCK_DB and CLOCK_SPEF of the final stage, no
+late branch)::
+
+    corner      min_ps   mean_ps    max_ps   skew_ps  port_early   port_late
+    SS           427.2     454.8     492.9      65.7       -24.4       +36.3
+    TT           325.7     346.7     379.1      53.3       -18.1       +26.1
+    FF           268.7     285.8     314.3      45.6       -14.4       +20.9
+
+    corner register  arrival     pin   trunk   local    gate  gate_to_reg
+    SS     median      455.7     6.1   309.7    95.4    44.2          0.2
+    SS     latest      492.9     6.1   304.3   130.1    51.7          0.7
+
+In 1.0's tree the "trunk" is the builder's levels above the local trees
+and the four repeaters ahead of them. Power by group on this database
+first stopped because the gate-level cell models (``build/checks/cells.v``)
+had not been built in this checkout; it was started again at 15:25 UTC
+after ``make build/checks/cells.v``, and its figures are not in this
+record.
 
 Trial t11 (the tree stage of commit 5cfdb8d with its global route, 8
 threads): tree stage 1,794 s at 4.7 GiB, global route 1,698 s at 5.8 GiB.
