@@ -21,7 +21,8 @@ POWER_SOURCES = $(CELL_MODELS) $(POWER_NETLIST) tb/dce_tb.sv scripts/power_activ
 # Activity
 # The gate-level run is repeated when the content of the netlist, the models
 # or the bench changes.
-$(POWER_SIM)/sources.sum: FORCE
+# The cell models are built first, since their checksum is among the sources.
+$(POWER_SIM)/sources.sum: FORCE $(CHECK_BUILD)/cells.v
 	@mkdir -p $(@D)
 	@test -r $(POWER_NETLIST) || { echo "FAIL power_activity: cannot read $(POWER_NETLIST)"; exit 1; }
 	@new=$$(mktemp $@.XXXXXX) && sha1sum $(POWER_SOURCES) >$$new && \
