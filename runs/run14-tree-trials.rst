@@ -361,8 +361,27 @@ In 1.0's tree the "trunk" is the builder's levels above the local trees
 and the four repeaters ahead of them. Power by group on this database
 first stopped because the gate-level cell models (``build/checks/cells.v``)
 had not been built in this checkout; it was started again at 15:25 UTC
-after ``make build/checks/cells.v``, and its figures are not in this
-record.
+after ``make build/checks/cells.v`` (verilator 572 s at 5.4 GiB, compile
+1,282 s, simulation 230 s, power session 225 s). ``make power-groups`` with
+the final stage's database, netlist and SPEF, TT on the workload activity,
+100.0% of 126,082 output pins annotated::
+
+    group                         cells      total_mW   share
+    X clock network                3292      11.791     25.0%
+      buffers and inverters         810       8.398
+      clock gates                  2482       3.393
+    registers                     27946      19.988     42.4%
+    H hold and delay cells         9823       0.360      0.8%
+    other logic                   83997      14.989     31.8%
+    standard cells               125058      47.128    100.0%
+    SRAMs, configured                 4      20.000
+
+The groups sum to report_power's total within +0.005%. Clock net switching
+8.267 mW over 3,293 nets: wire 26.5%, register clock pins 31.6%, clock gate
+clock pins 36.2%, buffer inputs 5.1%, SRAM clock pins 0.5%. The targets of
+release 1.1 therefore read, against this baseline: X at most 8.843 mW, hold
+and delay cells at most 4,911, and standard-cell power at most
+47.128 - (0.25 x 11.791 + 0.5 x 0.360) = 43.999 mW.
 
 Trial t11 (the tree stage of commit 5cfdb8d with its global route, 8
 threads): tree stage 1,794 s at 4.7 GiB, global route 1,698 s at 5.8 GiB.
