@@ -199,15 +199,15 @@ fillers.
      - 54,760
      - `run12-release.rst <run12-release.rst>`_
    * - run14
-     - 5dc39e5 (baseline); 2f0801c (tree trial t10)
-     - baseline: 1.0 rebuilt to the detailed route, stopped before the ECO;
-       trials of the designed tree at the tree stage on its scan database
-     - +2.7 (t10, tree stage)
-     - 0 (t10, tree stage)
-     - +19.5 / +9.6 (t10, tree stage)
-     - not routed (t10); 0 (baseline, router)
+     - 5dc39e5 (baseline); 2f0801c (t10); 5cfdb8d (t11)
+     - baseline: 1.0 rebuilt and closed (final stage), measured by level
+       and power group; trials of the designed tree to global route
+     - +3.9 (baseline, final); +2.1 (t11, global route)
+     - 0 (baseline, final)
+     - +15.7 / +5.9 (baseline, final); +13.3 / +6.7 (t11, global route)
+     - 0 (t11, global route overflow); 0 (baseline, router)
      - 0 (baseline, router)
-     - 121,866 (t10, tree stage)
+     - 125,058 (baseline, final); 122,048 (t11, global route)
      - 54,760
      - `run14-tree-trials.rst <run14-tree-trials.rst>`_
 

@@ -120,8 +120,11 @@ the RTL, outline, pins, SRAM places and limits. What stands:
 - Release 1.0's closed database was rebuilt from 5dc39e5 as the baseline
   (run14): setup +3.9 ps at SS, hold +15.7 and +5.9 ps at SS and FF,
   125,058 placed cells, 9,823 hold buffers (9,783 from the tree stage, 40
-  from the ECO). Its power by group and insertion by level on that closed
-  database are not yet recorded.
+  from the ECO). On that closed database: mean insertion 454.8 ps at SS,
+  skew 65.7 ps; standard-cell power 47.128 mW at TT on the workload, of
+  which the clock network 11.791 mW and hold cells 0.360 mW. The 1.1
+  targets in figures: clock network at most 8.843 mW, standard cells at
+  most 43.999 mW, at most 4,911 hold and delay cells.
 - The new tree stage (10f637d) ran at the tree stage only, on 1.0's scan
   database (run14 trials, [runs/run14-tree-trials.rst](runs/run14-tree-trials.rst)).
   Trial t10 (2f0801c) needed 6,845 hold buffers where 1.0's tree stage
