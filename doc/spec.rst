@@ -567,10 +567,11 @@ The reference ingests sit beside their line stores, ingest A in regions 5
 to 7 and ingest B in regions 2 to 4. Their registers capture the input
 streams, whose budget counts from the mean register arrival and whose
 capture clock is early-derated, so each ingest has a late branch of its own:
-a sibling of the nearest region driver followed by a delay stage, chosen in
-the flow so that the ingest's registers clock 34 ps after the mean at SS and
-no more than 39 ps after it at SS or FF. That leaves room below the port
-window of 44.5 ps for the routed wires.
+a sibling of the nearest region driver followed by a delay stage. A late
+branch spreads over tens of picoseconds of its own, so the flow tunes it on
+its latest register on a port path, not on its mean: that register clocks
+39 ps after the mean at SS and no more than 40 ps after it at SS or FF. That
+leaves room below the port window of 44.5 ps for the routed wires.
 
 The regions hold between 9 and 584 sinks, so their local trees differ in
 depth. The flow measures each region's mean register arrival at SS and
@@ -581,6 +582,15 @@ of their own, which it balances against the gates' clock pins rather than
 the registers behind them, and the head of that subtree is tuned the same
 way. Free registers and the reset registers of each unit are few (one to
 seven a region, and the result buffer's 361).
+
+Two further steps act on single gates. The tree builder can hang a gate's
+clock pin on a buffer above the leaves of its tree, a whole stage early;
+the flow moves such a pin to the nearest buffer of the same tree that
+drives gates at the deepest level. After the regions are balanced, a gate
+whose registers clock more than 15 ps before their branch's mean at SS
+(its late branch, or else every register outside the late branches) takes
+a pad buffer at its clock pin, tuned from the same list of cells, down to
+``BUFx2`` since it drives one clock pin.
 
 With a local tree of three or four levels below the region driver (about
 35 ps each at SS) and a gate of about 45 ps, the mean register insertion

@@ -358,6 +358,89 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
 estimate_parasitics -placement
 detailed_placement
 
+# Gates at the leaf level
+# The tree builder can hang a gate's clock pin on a buffer above the leaves
+# of its tree, where the gate's registers take the clock a whole stage
+# early. Each such pin moves to the nearest buffer of the same tree that
+# drives gates at the deepest level. A buffer left without loads goes.
+# {pin depth}: each sink pin below the net, with the number of tree buffers
+# above it.
+proc tree_pins {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend pins {*}[tree_pins [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } else {
+      lappend pins [list $iterm $depth]
+    }
+  }
+  return $pins
+}
+
+proc remove_unloaded_buffer {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} return
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set moved_gates 0
+foreach name $tree_nets {
+  set gate_pins {}
+  foreach pin [tree_pins [$block findNet $name] 0] {
+    if {[string match ICG* [[[[lindex $pin 0] getInst] getMaster] getName]]} {
+      lappend gate_pins $pin
+    }
+  }
+  if {![llength $gate_pins]} continue
+  set deepest [tcl::mathfunc::max {*}[lmap pin $gate_pins {lindex $pin 1}]]
+  set leaves {}
+  foreach pin $gate_pins {
+    lassign $pin iterm depth
+    if {$depth == $deepest && [lsearch -exact $leaves [$iterm getNet]] < 0} {
+      lappend leaves [$iterm getNet]
+    }
+  }
+  foreach pin $gate_pins {
+    lassign $pin iterm depth
+    if {$depth == $deepest} continue
+    lassign [iterm_xy $iterm] x y
+    set nearest ""
+    set distance Inf
+    foreach leaf $leaves {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) < $distance} {
+        set nearest $leaf
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      }
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $nearest
+    remove_unloaded_buffer $old
+    puts [format "%s moves from depth %d to %s at depth %d, %.1f um away" [[$iterm getInst] getName] $depth \
+      [$nearest getName] $deepest [expr {double($distance) / $dbu}]]
+    incr moved_gates
+  }
+}
+puts "$moved_gates clock gates moved to the leaf level"
+if {$moved_gates} {
+  estimate_parasitics -placement
+  detailed_placement
+}
+
 # Free registers at the gates' level
 # The tree builder gives a branch's free registers a subtree of their own
 # (a net named *_regs), which it balances against the gates' clock pins and
@@ -521,14 +604,23 @@ proc clock_source {iterm} {
 }
 
 # {source {corner {arrival ...}}}, with the source "all" for every register
+# and "ports:" and the source for the registers on port paths. The scan
+# stage's register names stand through the tree, so they are found once.
+source [file dirname [info script]]/../scripts/port_registers.tcl
+set port_register_names [port_registers]
 proc branch_arrivals {} {
   set arrivals {}
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
   dict for {pin corners} $latencies {
-    set source [clock_source [sta::sta_to_db_pin $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set source [clock_source $iterm]
+    set keys [list $source all]
+    if {[dict exists $::port_register_names [[$iterm getInst] getName]]} {
+      lappend keys ports:[regsub {(_regs)?(/.*)?$} $source {}]
+    }
     foreach corner {SS FF} {
       set value [expr {[dict get $corners $corner] * 1e12}]
-      foreach key [list $source all] {
+      foreach key $keys {
         dict set arrivals $key $corner [concat [expr {[dict exists $arrivals $key $corner] ? [dict get $arrivals $key $corner] : {}}] $value]
       }
     }
@@ -601,6 +693,8 @@ foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3
   lappend tuning_cells [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
 set register_driver_last 5
+# A cell whose one load is a gate's clock pin may go down to BUFx2.
+set gate_driver_last 6
 
 # The cells of a branch's head that can be tuned: the given cell and each
 # single load after it that is a buffer, down to the first branching.
@@ -631,9 +725,16 @@ proc tune_branch {cells means target {limit {}}} {
     set tried {}
     set low 0
     set high [expr {[llength $::tuning_cells] - 1}]
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] eq "NULL"} {
-        set high $::register_driver_last
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    foreach load $loads {
+      if {[$load findITerm Y] eq "NULL"} {
+        set last $::register_driver_last
+        if {[llength $loads] == 1 && [string match ICG* [[$load getMaster] getName]]} {
+          set last $::gate_driver_last
+        }
+        set high [expr {min($high, $last)}]
       }
     }
     while {$low <= $high} {
@@ -717,12 +818,73 @@ foreach key [lsort [dict keys $arrivals */clock_free_*]] {
   tune_branch [list [$block findInst $name]] [branch_means $arrivals $key] [dict get [branch_means $arrivals $branch] SS]
 }
 
+# Early gates
+# A gate whose registers take the clock more than $early_gate_ps before their
+# branch's mean at SS takes a pad buffer at its clock pin, which is then
+# tuned to bring them to that mean. The branch is the late branch above the
+# gate, or else every register outside the late branches.
+set early_gate_ps 15
+proc gate_arrivals {} {
+  set found {}
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  dict for {pin corners} $latencies {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set gate [[$driver getInst] getName]
+    foreach corner {SS FF} {
+      dict set found $gate $corner [concat [expr {[dict exists $found $gate $corner] ? [dict get $found $gate $corner] : {}}] \
+        [expr {[dict get $corners $corner] * 1e12}]]
+    }
+  }
+  return [dict map {gate corners} $found {dict map {corner values} $corners {mean $values}}]
+}
+
+estimate_parasitics -placement
+set arrivals [branch_arrivals]
+set early_values {}
+dict for {source corners} $arrivals {
+  if {$source ne "all" && ![string match clock_late_* $source] && ![string match ports:* $source]} {
+    lappend early_values {*}[dict get $corners SS]
+  }
+}
+set early_reference(free) [mean $early_values]
+foreach stage $late_stages {
+  set early_reference([$stage getName]) [dict get [branch_means $arrivals [$stage getName]] SS]
+}
+set pads {}
+dict for {name means} [gate_arrivals] {
+  set gate [$block findInst $name]
+  set source [clock_source [$gate findITerm CLK]]
+  set reference $early_reference([expr {[info exists early_reference($source)] ? $source : "free"}])
+  if {[dict get $means SS] >= $reference - $early_gate_ps} continue
+  lassign [$gate getLocation] x y
+  set input [[$gate findITerm CLK] getNet]
+  set pad [place_clock_buffer clock_pad_[llength $pads] $free_master $x $y $input]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [[$pad findITerm Y] getNet]
+  lappend pads [list $pad $name $reference]
+  puts [format "%s: registers %.1f ps before their branch's mean at SS, padded" $name [expr {$reference - [dict get $means SS]}]]
+}
+if {[llength $pads]} {
+  estimate_parasitics -placement
+  detailed_placement
+  estimate_parasitics -placement
+  set gate_means [gate_arrivals]
+  foreach pad $pads {
+    lassign $pad inst name reference
+    tune_branch [list $inst] [dict get $gate_means $name] $reference
+  }
+}
+puts "[llength $pads] early clock gates padded"
+
 # Late branch delay
-# Each late branch is brought to $late_target_ps after the mean at SS, and no
-# more than $late_limit_ps after it at SS or FF, which leaves room below the
-# port window of 44.5 ps for the routed wires.
-set late_target_ps 34
-set late_limit_ps 39
+# Each late branch is tuned on its latest port register, which is brought to
+# $late_target_ps after the mean at SS, and no more than $late_limit_ps after
+# it at SS or FF. That leaves room below the port window of 44.5 ps for the
+# routed wires. The branch's own spread puts its latest port register some
+# way after its mean, so the mean is not what the window bounds.
+set late_target_ps 39
+set late_limit_ps 40
 estimate_parasitics -placement
 set arrivals [branch_arrivals]
 set all_means [branch_means $arrivals all]
@@ -733,7 +895,12 @@ foreach stage $late_stages {
   if {$root ne "NULL"} {
     lappend cells {*}[head_cells $root]
   }
-  tune_branch $cells [branch_means $arrivals [$stage getName]] [expr {[dict get $all_means SS] + $late_target_ps}] $limit
+  set key ports:[$stage getName]
+  if {![dict exists $arrivals $key]} {
+    utl::error FLW 68 "late branch [$stage getName] holds no port register"
+  }
+  set latest [dict map {corner values} [dict get $arrivals $key] {tcl::mathfunc::max {*}$values}]
+  tune_branch $cells $latest [expr {[dict get $all_means SS] + $late_target_ps}] $limit
 }
 estimate_parasitics -placement
 report_branches [branch_arrivals] $stage_dir/branches.rpt
