@@ -693,8 +693,9 @@ foreach size {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3
   lappend tuning_cells [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
 set register_driver_last 5
-# A cell whose one load is a gate's clock pin may go down to BUFx2.
-set gate_driver_last 6
+# A cell whose one load is a gate's clock pin may take any cell of the list:
+# at a gate's clock pin of about 2 fF, HB4xp67's slew is about 34 ps at TT.
+set gate_driver_last 10
 
 # The cells of a branch's head that can be tuned: the given cell and each
 # single load after it that is a buffer, down to the first branching.
@@ -759,14 +760,30 @@ proc tune_branch {cells means target {limit {}}} {
         set best_error $error
       }
     }
+    # Where no cell keeps the registers within the limit, the cell that
+    # misses it least stands, the miss is reported, and the next cell of the
+    # head is tried.
+    set over 0
     if {$best eq ""} {
-      swap_cell $inst $original
-      utl::error FLW 66 "no cell keeps [$inst getName]'s registers within the limit"
+      set best_over Inf
+      dict for {index trial} $tried {
+        set excess [expr {max([dict get $trial SS] - [dict get $limit SS], [dict get $trial FF] - [dict get $limit FF])}]
+        if {$excess < $best_over} {
+          set best $index
+          set best_over $excess
+        }
+      }
+      set over 1
     }
     swap_cell $inst [lindex $::tuning_cells $best]
     set means [dict get $tried $best]
     puts [format "%s takes %s, %+.1f ps from the target at SS" [$inst getName] [[$inst getMaster] getName] \
       [expr {[dict get $means SS] - $target}]]
+    if {$over} {
+      utl::warn FLW 66 [format "no cell keeps %s's registers within the limit: %+.1f ps at SS and %+.1f ps at FF past it" \
+        [$inst getName] [expr {[dict get $means SS] - [dict get $limit SS]}] [expr {[dict get $means FF] - [dict get $limit FF]}]]
+      continue
+    }
     if {$best_error < 3} break
   }
   return $means
@@ -803,13 +820,39 @@ foreach inst $region_heads name $region_names {
 # Free registers
 # The free register subtrees that stayed, the result buffer's, have the
 # buffers at their head take slower cells until the subtree's mean arrival
-# at SS is nearest its branch's gated registers.
+# at SS is nearest its branch's gated registers. A subtree still more than
+# $regs_early_ps early with the slowest cells takes its clock one level
+# down, from the output of the root of its branch's gate tree, and is tuned
+# again.
+set regs_early_ps 10
 estimate_parasitics -placement
 set arrivals [branch_arrivals]
+set lowered {}
 foreach key [lsort [dict keys $arrivals *_regs]] {
   set branch [string range $key 0 end-5]
   set head [[[$block findNet ${branch}_net_regs] getFirstOutput] getInst]
-  tune_branch [head_cells $head] [branch_means $arrivals $key] [dict get [branch_means $arrivals $branch] SS]
+  set target [dict get [branch_means $arrivals $branch] SS]
+  set means [tune_branch [head_cells $head] [branch_means $arrivals $key] $target]
+  set root [$block findInst clkbuf_0_${branch}_net]
+  if {[dict get $means SS] < $target - $regs_early_ps && $root ne "NULL" && $root ne $head} {
+    set input [[$head findITerm A] getNet]
+    set touch [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [[$root findITerm Y] getNet]
+    $input setDoNotTouch $touch
+    lappend lowered [list $key $head $target]
+    puts [format "%s: %.1f ps early at SS with the slowest cells, takes its clock from %s" $key \
+      [expr {$target - [dict get $means SS]}] [$root getName]]
+  }
+}
+if {[llength $lowered]} {
+  estimate_parasitics -placement
+  set arrivals [branch_arrivals]
+  foreach item $lowered {
+    lassign $item key head target
+    tune_branch [head_cells $head] [branch_means $arrivals $key] $target
+  }
 }
 
 # Each free register buffer is brought to its branch's gated registers.
@@ -895,6 +938,9 @@ foreach stage $late_stages {
   if {$root ne "NULL"} {
     lappend cells {*}[head_cells $root]
   }
+  # The branch's driver on the trunk comes last, for a branch that stays
+  # late with the fastest cells below it.
+  lappend cells [[[[$stage findITerm A] getNet] getFirstOutput] getInst]
   set key ports:[$stage getName]
   if {![dict exists $arrivals $key]} {
     utl::error FLW 68 "late branch [$stage getName] holds no port register"
