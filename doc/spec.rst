@@ -587,10 +587,17 @@ Two further steps act on single gates. The tree builder can hang a gate's
 clock pin on a buffer above the leaves of its tree, a whole stage early;
 the flow moves such a pin to the nearest buffer of the same tree that
 drives gates at the deepest level. After the regions are balanced, a gate
-whose registers clock more than 15 ps before their branch's mean at SS
+whose registers clock more than 10 ps before their branch's mean at SS
 (its late branch, or else every register outside the late branches) takes
-a pad buffer at its clock pin, tuned from the same list of cells, down to
-``BUFx2`` since it drives one clock pin.
+a pad buffer at its clock pin, tuned from the same list of cells. Since it
+drives one clock pin of about 2 fF, the delay cells serve too
+(``HB4xp67``'s slew there is about 34 ps at TT).
+
+Hold repair in the tree stage runs after setup repair and takes the kit's
+delay cells (``HB1xp67`` to ``HB4xp67``, flavour R), which the flow bars
+everywhere else: the resizer inserts the buffer with the most delay at the
+fast corner, and ``HB4xp67`` gives about three times a ``BUFx2``'s delay
+for 1.4 times its area.
 
 With a local tree of three or four levels below the region driver (about
 35 ps each at SS) and a gate of about 45 ps, the mean register insertion

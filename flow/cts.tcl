@@ -866,7 +866,7 @@ foreach key [lsort [dict keys $arrivals */clock_free_*]] {
 # branch's mean at SS takes a pad buffer at its clock pin, which is then
 # tuned to bring them to that mean. The branch is the late branch above the
 # gate, or else every register outside the late branches.
-set early_gate_ps 15
+set early_gate_ps 10
 proc gate_arrivals {} {
   set found {}
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
@@ -1137,10 +1137,17 @@ report_clock_skew -hold -scenes FF >> $stage_dir/skew.rpt
 report_clock_latency -scenes SS > $stage_dir/latency.rpt
 
 # Repair
+# Setup first, then hold. Hold repair takes the delay cells, which the flow
+# bars elsewhere: the resizer inserts the buffer with the most delay at the
+# fast corner, and HB4xp67 gives about three times a BUFx2's delay for 1.4
+# times its area, so a hold miss takes about a third as many cells.
 set setup_margin_ps 5
 set hold_margin_ps 10
-repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
-  -repair_tns 100 -max_buffer_percent 30
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_buffer_percent 30
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -max_buffer_percent 30
+set_dont_use $hold_cells
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
