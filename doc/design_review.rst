@@ -371,8 +371,9 @@ and arithmetic before the work started. These are the faults it showed.
        shorter tree gives back only about 5 ps of capture derate.
      - blocker
      - The tree gives each reference ingest a late branch of its own, tuned
-       to 34 ps after the mean at SS and no more than 39 ps at SS or FF, and
-       the ECO no longer edits the clock network.
+       on its latest port register to 39 ps after the mean at SS and no
+       more than 40 ps at SS or FF, and the ECO no longer edits the clock
+       network.
      - Tree stage trial t3 (late branches +29 and +33 ps on the placement
        estimate, run14 record). Not yet checked on routed wires or by
        sign-off.

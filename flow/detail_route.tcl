@@ -28,16 +28,8 @@ detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # Shorts and spacing left by the router stop the flow here.
-set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-  set in [open $stage_dir/drc.rpt]
-  while {[gets $in line] >= 0} {
-    if {[string match {violation type:*} $line]} {
-      incr violations
-    }
-  }
-  close $in
-}
+source $flow_dir/route_violations.tcl
+set violations [route_violations $stage_dir/drc.rpt]
 puts "routing violations $violations"
 write_db $stage_dir/dce.odb
 if {$violations} {

@@ -387,6 +387,12 @@ global_connect
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 write_db $stage_dir/dce.odb
 
+# Shorts and spacing left by the router stop the flow here, after the
+# database is written for a look at them.
+source $flow_dir/route_violations.tcl
+set violations [route_violations $stage_dir/drc.rpt]
+puts "routing violations $violations"
+
 set out [open $stage_dir/report.txt w]
 puts $out "before $before"
 puts $out "before_routing $predicted"
@@ -395,4 +401,8 @@ puts $out "delay_cells $index"
 puts $out "chains_ahead_of_endpoint $upstream"
 puts $out "unfixed_hold_endpoints [dict size $unfixed]"
 puts $out "route $route"
+puts $out "routing_violations $violations"
 close $out
+if {$violations} {
+  utl::error FLW 80 "$violations routing violations remain after the ECO's $route route, see drc.rpt"
+}
