@@ -1,6 +1,8 @@
-"""Draws a PNG of the routed block from its GDS: macros, then the signal layers M2 to M7, clock nets not singled out.
+"""Draws a PNG of the routed block from its GDS: macros, then the signal layers M2 to M7. With
+-rd paths=FILE (segments from scripts/def_net_paths.py), those wires are drawn on top in red, 1.5 um wide,
+which is how the clock trunk is singled out.
 
-Run as: klayout -zz -r scripts/routed_picture.py -rd gds=FILE -rd out=FILE.png
+Run as: klayout -zz -r scripts/routed_picture.py -rd gds=FILE -rd out=FILE.png [-rd paths=FILE]
 """
 import pya
 
@@ -33,6 +35,30 @@ for (layer, datatype), colour in LAYERS:
 
 layout = view.cellview(0).layout()
 box = layout.top_cell().dbbox()
+
+# Highlighted wires, on a layer of their own above the metals
+HIGHLIGHT = (1000, 0)
+HIGHLIGHT_WIDTH_UM = 1.5
+if "paths" in globals() and paths:
+    index = layout.layer(*HIGHLIGHT)
+    shapes = layout.top_cell().shapes(index)
+    count = 0
+    with open(paths) as segments:
+        for line in segments:
+            _, x1, y1, x2, y2 = line.split()
+            path = pya.DPath([pya.DPoint(float(x1), float(y1)), pya.DPoint(float(x2), float(y2))],
+                             HIGHLIGHT_WIDTH_UM, HIGHLIGHT_WIDTH_UM / 2, HIGHLIGHT_WIDTH_UM / 2)
+            shapes.insert(path)
+            count += 1
+    if not count:
+        raise SystemExit(f"routed_picture: no segment in {paths}")
+    node = pya.LayerPropertiesNode()
+    node.source = f"{HIGHLIGHT[0]}/{HIGHLIGHT[1]}@1"
+    node.fill_color = 0xe31a1c
+    node.frame_color = 0xe31a1c
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    print(f"highlighted {count} segments from {paths}")
 view.zoom_box(box)
 
 # Tall block: the picture keeps its shape at a width of 240 pixels
