@@ -139,7 +139,12 @@ the tree stage's log and report (730 s)::
     hold_wns_FF_ps 9.1
 
 The hold buffers fell from t12's 7,486 to 4,229 at the same 10 ps margin,
-and the stage's cells from 121,808 to 119,326. At global route (529 s,
+and the stage's cells from 121,808 to 119,326. The resizer's message counts
+places, not cells: t14's tree stage database holds 4,937 cells named
+``hold<N>`` (all ``HB4xp67_ASAP7_75t_R``), since some places took a chain
+of several. The counts of this record that come from that message (t12's
+7,486, t13's 7,119, t14's 4,229) are therefore places; the cell counts
+below are read from the databases by name. At global route (529 s,
 5.8 GiB; overflow 0, 119,403 cells, setup +5.2 ps at SS, hold +15.0 and
 +7.2 ps at SS and FF)::
 
@@ -181,3 +186,165 @@ last reroute can be wrong about them after it; which of the leaf nets
 changed layer or length was not established, since the database keeps no
 global route that the timer's wire report could read. t15 was dropped,
 and t14 went on to detailed routing.
+
+Routed closure of t14
+---------------------
+
+``make flow-final`` on t14's global route (commit 0e08aba) from 18:41.
+Stage times and peak memory (``build/flow/usage.txt``, 8 threads):
+
+::
+
+    detail_route   3,097 s   45.1 GiB   0 violations after 7 iterations
+                                          (32,818, 3,699, 2,240, 42, 2, 2, 0)
+    eco            5,798 s   46.7 GiB   DRT-1231, then a full reroute that
+                                          left 214 violations
+    eco_swap         165 s    5.1 GiB   no swap
+    final            225 s    4.8 GiB
+    gds                9 s    0.7 GiB
+
+The ECO, from its log::
+
+    before: setup SS 1.6, hold SS -21.0, hold FF -9.5
+    after electrical repair: setup SS 1.6, hold SS -21.0, hold FF -9.5, 0 drivers upsized
+    after setup repair: setup SS 15.0, hold SS -21.0, hold FF -9.5
+    round 0: 86 hold endpoints
+    round 1: 5 hold endpoints
+    91 delay cells, 4 chains ahead of their endpoint
+    before routing: setup SS 15.0, hold SS 16.1, hold FF 8.0
+    ECO route: incremental, 959 nets to route again, every other wire kept
+    [ERROR DRT-1231] Pin u_compare.u_row_fetch_b.prefetch_even\[67\]_reg/D does not have access point
+    ECO route stopped with DRT-1231 on u_compare.u_row_fetch_b.prefetch_even\[67\]_reg/D
+    ECO route: full, every signal wire removed (120057 nets), routing again from the guides
+    ECO route done: full
+
+The incremental route had brought its violations from 5,175 to 239 in two
+iterations when it stopped on a pin that the ECO had not touched. This is
+the first run of the ECO's fallback. The full reroute went 33,123, 3,888,
+2,426, 295 and then stayed between 214 and 226 for the remaining 60 of its
+64 iterations, where the routing stage's own route of the same block from
+its guides reached 0 in 7. It ended with 214 violations (61 shorts, 81
+metal spacing, 44 end-of-line keep-outs, 7 cut spacing, 6 end-of-line
+spacing, 6 rect-only, 9 rechecks), 119 of them on M2 and 59 on M3, spread
+over the block, 75 of them against the supply rails. The ECO stage did not
+read its router's report, so the swap and final stages went on. Commit
+accc582 makes the ECO stop on any router violation (FLW-80), as the routing
+stage does. Why the fallback's route stalls where the routing stage's
+converged is not established: it runs without the fill that the routing
+stage places first, and from guides that the routing stage had already
+updated to its own route (``-save_guide_updates``); neither was tried
+apart. This database is therefore not clean: the figures below are the
+tree's and the timing's on routed and extracted wires, and no sign-off
+was run on it.
+
+Final stage on the extraction (``build/flow/final/report.txt``): setup
++3.6 ps at SS, +151.6 ps at FF; hold +19.3 ps at SS and +5.6 ps at FF, and
++14.0 ps at TT on the swap stage's extraction. Placed cells: 119,791 (fill
+and taps aside; LVT 43.0%, RVT 56.7%, SLVT 0.3%). Hold and delay cells:
+4,937 from the tree stage at a 10 ps margin and 91 from the ECO at 8 ps,
+5,028 in all, every one an ``HB4xp67_ASAP7_75t_R``.
+
+Five worst setup paths at SS (all from ``s_refb_tuser[2]`` into reference
+B's shift window, the late branch of ingest B)::
+
+    +3.64 ps  s_refb_tuser[2] -> u_ingest_refb.g_shift.window[179]_reg
+    +4.68 ps  s_refb_tuser[2] -> u_ingest_refb.g_shift.window[169]_reg
+    +5.44 ps  s_refb_tuser[2] -> u_ingest_refb.g_shift.window[152]_reg
+    +6.07 ps  s_refb_tuser[2] -> u_ingest_refb.g_shift.window[177]_reg
+    +6.46 ps  s_refb_tuser[2] -> u_ingest_refb.g_shift.window[153]_reg
+
+Five worst hold paths at FF::
+
+    +5.58 ps  u_control.frame[56]_reg -> u_control.frame[55]_reg
+    +5.97 ps  u_control.test_base[12]_reg -> u_control.pair_end[0][2]_reg
+    +6.70 ps  u_compare.u_row_fetch_a.delay_rows[389]_reg -> delay_rows[661]_reg
+    +6.79 ps  u_compare.u_row_fetch_b.prefetch_rows[1125]_reg -> prefetch_rows[1397]_reg
+    +7.12 ps  u_compare.u_row_fetch_b.prefetch_rows[1662]_reg -> prefetch_rows[1934]_reg
+
+The ECO repaired hold to 8 ps on the routed wires before its reroute; the
+full reroute and the final extraction took 2.4 ps of it back at FF.
+
+Clock tree on the extraction (``make clock-levels CLOCK_LATE='clock_late_*'``
+on the final database and its SPEF)::
+
+    corner      min_ps   mean_ps    max_ps   skew_ps  port_early   port_late
+    SS           382.5     410.9     455.4      72.9       -20.0       +43.0
+    TT           293.8     314.8     349.4      55.6       -15.3       +33.1
+    FF           243.1     260.0     289.1      46.0       -12.5       +27.6
+
+    corner   mean_ps   skew_ps    late  skew_rest port_rest early_rest  late_rest port_late early_late  late_late
+    SS         410.9      72.9    1742       51.1     295      -20.0        6.1      561       11.6       43.0
+    TT         314.8      55.6    1742       40.9     295      -15.3        4.7      561       11.4       33.1
+    FF         260.0      46.0    1742       35.3     295      -12.5        4.6      561        9.6       27.6
+
+    corner register  arrival     pin   trunk   local    gate  gate_to_reg
+    SS     median      408.8    10.0   289.8    54.8    53.7          0.6
+    SS     latest      455.4    10.0   215.9   163.9    62.5          3.1
+
+The baseline on its extraction (run14): mean 454.8 ps at SS, skew 65.7 ps,
+port registers -24.4 to +36.3 ps. The designed tree takes 43.9 ps off the
+mean insertion and keeps every port register within the 44.5 ps window at
+SS, TT and FF, the ingests' capture now set by the tree instead of by
+buffer chains ahead of their gates. Outside the late branches the skew
+is 51.1 ps at SS, over the target of 45 ps.
+
+The layout picture ``run15-routed.png`` is drawn from this database's GDS
+with the trunk's nets (and the late branches' drivers) in red from its DEF
+(``scripts/def_net_paths.py``): the M7 spine down the logic column from
+the pin at the top, with its branches at the quarter and eighth heights.
+
+Power by group
+--------------
+
+``make power-groups`` on the final database with its SPEF, TT, the bench's
+workload activity from a gate-level run of the final netlist (Verilator
+build 238 s at 5.3 GiB, compile 196 s, run 92 s; 100.0% of 120,815 output
+pins annotated; the groups sum to report_power's total within 0.003%).
+The script is the one that measured the baseline, unchanged. Against the
+baseline's closed database (run14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Baseline (1.0 rebuilt), mW
+     - t14 routed, mW
+     - Change
+   * - X clock network
+     - 11.791 (buffers 8.398, gates 3.393)
+     - 8.721 (buffers and inverters 5.328, gates 3.393)
+     - -26.0% (target at least -25%, at most 8.843 mW)
+   * - registers
+     - 19.988
+     - 20.002
+     - +0.1%
+   * - H hold and delay cells
+     - 0.360 (9,823 cells)
+     - 0.158 (5,028 cells)
+     - cells -48.8% (target at most 4,911 cells)
+   * - other logic
+     - 14.989
+     - 15.000
+     - +0.1%
+   * - standard cells
+     - 47.128
+     - 43.881
+     - -3.247 mW (target at least 0.25 X + 0.5 H = 3.128 mW, at most
+       43.999 mW)
+   * - SRAMs, configured
+     - 20
+     - 20
+     -
+
+Clock net switching: 7.649 mW (baseline 8.267 mW), of which wire 23.9%,
+register clock pins 34.2%, gate clock pins 39.2%, buffer inputs 2.2% and
+SRAM clock pins 0.6%. The trunk and region buffers, 365 cells, take 5.328
+mW where 1.0's builder-made tree took 8.398 mW; the gates, 2,482 in both,
+are unchanged at 3.393 mW. The hold and delay cells are 117 over half the
+baseline's count: the tree stage repaired to 10 ps with 4,937, the ECO
+added 91.
+
+These are the power and cell figures of a database whose ECO reroute left
+214 violations; the wires that the violations concern are local (M1 to
+M3), so their share of the clock and signal capacitance is small, but the
+figures are not those of a clean route.
