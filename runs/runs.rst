@@ -210,6 +210,18 @@ fillers.
      - 125,058 (baseline, final); 122,048 (t11, global route)
      - 54,760
      - `run14-tree-trials.rst <run14-tree-trials.rst>`_
+   * - run15
+     - 0e08aba (t14, routed); 5890afa (t12); t13 and t15 uncommitted
+     - t14: final stage on an ECO reroute that left 214 router violations
+       (no sign-off); trials t12, t13 and t15 to global route
+     - +3.6 (t14, final); +5.2 (t14, global route)
+     - 0 (t14, final)
+     - +19.3 / +5.6 (t14, final; TT +14.0)
+     - 0 (t14, global route, before and after repair)
+     - 214 (t14, ECO's full reroute; the routing stage's own route 0)
+     - 119,791 (t14, final)
+     - 54,760
+     - `run15-tree-closure.rst <run15-tree-closure.rst>`_
 
 First synthesis
 ---------------

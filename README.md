@@ -115,54 +115,71 @@ been made: d1280dc, from run4's gate-level runs.
 
 Release 1.1 replaces 1.0's builder-made clock tree with a designed one (see
 the specification's section on scan, clock tree and supply feed) and keeps
-the RTL, outline, pins, SRAM places and limits. What stands:
+the RTL, outline, pins, SRAM places and limits. It is **not released**: no
+1.1 database has been routed clean or signed off.
 
-- Release 1.0's closed database was rebuilt from 5dc39e5 as the baseline
-  (run14): setup +3.9 ps at SS, hold +15.7 and +5.9 ps at SS and FF,
-  125,058 placed cells, 9,823 hold buffers (9,783 from the tree stage, 40
-  from the ECO). On that closed database: mean insertion 454.8 ps at SS,
-  skew 65.7 ps; standard-cell power 47.128 mW at TT on the workload, of
-  which the clock network 11.791 mW and hold cells 0.360 mW. The 1.1
-  targets in figures: clock network at most 8.843 mW, standard cells at
-  most 43.999 mW, at most 4,911 hold and delay cells.
-- The new tree stage (10f637d) ran at the tree stage only, on 1.0's scan
-  database (run14 trials, [runs/run14-tree-trials.rst](runs/run14-tree-trials.rst)).
-  Trial t10 (2f0801c) needed 6,845 hold buffers where 1.0's tree stage
-  needed 9,783, with 2,766 fewer cells and setup +2.7 ps at SS against
-  -17.9 ps, on the stage's placement estimate; two builds of it gave the
-  same database. Registers outside the late branches still spread over
-  79 ps at SS on that estimate, against the skew target of 45 ps, and the
-  hold buffers are not yet half of 1.0's. At global route t10 had no
-  overflow, the trunk on M7 and M6, setup +5.4 ps at SS (1.0's rebuild:
-  -25.6 ps) and a mean insertion of 419 ps at SS on the router's layer
-  estimate, with the late branches' port registers up to 49.1 ps after the
-  mean, over the 44.5 ps window. Trial t11 (5cfdb8d) at global route:
-  overflow 0, setup +2.1 ps at SS, 6,817 hold buffers, mean insertion
-  410.7 ps, port registers up to +50.2 ps. Its skew has three causes found
-  in run14: two gates hung one level above the leaves (regions 2 and 3,
-  about 55 ps early), 18 early gates, and late branches tuned on their mean
-  rather than their latest port register. The fixes are not yet written.
-- The ECO (2a464ad) no longer edits the clock, estimates the wire of the
-  nets it repairs, and repairs hold to 8 ps. It was tried on a small routed
-  block only.
-- Power by group at TT on the workload activity (`make power-groups`, for
-  the measurements of both releases) ran on the 1.0 rebuild's global-route
-  and detailed-route databases only (standard cells 48.6 and 47.1 mW, clock
-  network 12.6 and 11.8 mW, 9,783 hold buffers at 0.4 mW), not yet on a
-  closed database. Its must-fail run stopped at 9.9% annotated pins, as it
-  must. The activity comes from a zero-delay run, so glitch power is left
-  out.
-- None of the release 1.1 targets is measured yet. The mean insertion
-  derived in the specification (about 390 to 420 ps at SS) is above the
-  target of 375 ps.
+The newest figures come from run15
+([runs/run15-tree-closure.rst](runs/run15-tree-closure.rst)): the tree
+stage of commit 0e08aba (trial t14) taken through detailed routing, the
+ECO, the swap stage and the final extraction with `make flow-final`. Its
+ECO's router stopped with DRT-1231 and its full reroute left **214 router
+violations** (61 shorts), which the ECO stage of that commit did not check,
+so that database is not clean and no sign-off was run on it. The figures
+below are those of its extraction, against the baseline (release 1.0's
+flow rebuilt from 5dc39e5 and closed, run14), each measured with the
+project's own scripts (`make clock-levels`, `make power-groups`):
 
-The figures in this section come from run14: the baseline rebuilt from
-5dc39e5, and tree trials t10 at commit 2f0801c and t11 at 5cfdb8d
-([runs/run14-tree-trials.rst](runs/run14-tree-trials.rst), with a placed
-picture of t10). Closed for 1.1: the stage stamp race, and a tree stage that
-repeats bit for bit. Open: every release 1.1 target, the routed closure,
-the recovery and views, and the release run. The figures in the table
-above are release 1.0's.
+| Figure | Target | Baseline (run14) | 1.1, t14 routed (run15) | State |
+|---|---|---|---|---|
+| Clock network power X, TT, workload | at most 8.843 mW (-25%) | 11.791 mW | 8.721 mW (-26.0%) | met on a route with violations |
+| Standard-cell power, TT, workload | at most 43.999 mW (-0.25 X - 0.5 H) | 47.128 mW | 43.881 mW | met on a route with violations |
+| Hold and delay cells | at most 4,911 (half) | 9,823 | 5,028 (4,937 tree stage at 10 ps, 91 ECO at 8 ps) | not met (117 over), open |
+| Placed cells | fewer | 125,058 | 119,791 | met |
+| Mean insertion at SS | at most 375 ps (goal 350) | 454.8 ps | 410.9 ps | missed in three attempts, listed |
+| Skew at SS outside the late branches | at most 45 ps | 65.7 ps (all registers) | 51.1 ps (72.9 ps over all) | missed in three attempts (t12, t14, t15), listed |
+| Port registers against the mean | within 44.5 ps at SS, TT, FF | -24.4 to +36.3 ps at SS | -20.0 to +43.0 (SS), -15.3 to +33.1 (TT), -12.5 to +27.6 ps (FF) | met |
+| Setup at SS, func | at least +10 ps | +3.9 ps | +3.6 ps (reference B's input paths) | not met, open |
+| Hold at SS / TT / FF | at least +6 ps | +15.7 / - / +5.9 ps | +19.3 / +14.0 / +5.6 ps | not met at FF (0.4 ps short), open |
+| Routing | no violation | 0 | 214 after the ECO's fallback reroute | open |
+
+The routed picture of t14, with the clock trunk's nets in red, is
+[runs/run15-routed.png](runs/run15-routed.png).
+
+What stands, and what is open:
+
+- The tree: a trunk of `BUFx16f` buffers on double-width M7 from the pin
+  to eight regions, local trees by the tree builder, gates moved to the
+  leaf level where the builder hung them higher, pads ahead of early gates,
+  and a late branch for each reference ingest tuned on its latest port
+  register, which replaced 1.0's ECO buffer chains ahead of ingest gates.
+  Hold repair in the tree stage uses the kit's delay cells
+  (`HB4xp67`), which halved the hold cells (t12: 7,486 places with
+  `BUFx2`; t14: 4,229 places, 4,937 cells).
+- Mean insertion: three tree changes aimed at it and missed it, the trunk
+  of buffers (t10 to t14: 410 to 419 ps at global route), an inverter
+  trunk (t13: 10.7 ps slower, since each inverter's input loads the far
+  end of a long wire) and the skew fixes. The trunk brings the clock to the
+  region heads at about 205 ps at SS on its own, and the regions are slowed
+  to the slowest one. It stays listed with its best figure, 410.9 ps.
+- Skew outside the late branches: 47.3 ps at global route in t14, 51.1 ps
+  on the extraction. Its tails sit on single leaves whose routed wires read
+  differently from the tree stage's estimate. Tuning the pads again on the
+  global route (t15) made it worse (53.8 ps) and was dropped.
+- Setup and hold: the ECO's setup repair and hold chains closed the routed
+  block to +15.0 ps and +8.0 ps before its reroute; the full reroute and
+  extraction left +3.6 ps at SS and +5.6 ps at FF.
+- The ECO now stops on router violations (accc582, with a must-fail check
+  in `make flow-ci`) and places fill before its route, as the routing
+  stage does (4bd38c5, not yet run through a whole ECO when this was
+  written). Why its fallback reroute stalled is not established.
+- Still to do for 1.1: a clean ECO route, closure of setup and hold, the
+  recovery and hand-off views, doc/integration.rst, and the release run.
+- A tree stage build repeated from the same scan database (run14, t10 and
+  t10b) gave the same database at 8 threads. The refactoring of t15 gave
+  the same layout (identical DEF) but a database file with another SHA-1.
+
+Closed for 1.1 so far: the stage stamp race (6734aaa). The figures in the
+table above the release 1.0 section are release 1.0's.
 
 ## Tools
 
