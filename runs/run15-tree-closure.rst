@@ -206,6 +206,9 @@ Stage times and peak memory (``build/flow/usage.txt``, 8 threads):
 The ECO, from its log::
 
     before: setup SS 1.6, hold SS -21.0, hold FF -9.5
+    [INFO RSZ-0034] Found 279 slew violations.
+    [INFO RSZ-0039] Resized 120 instances.
+    [INFO RSZ-0038] Inserted 297 buffers in 169 nets.
     after electrical repair: setup SS 1.6, hold SS -21.0, hold FF -9.5, 0 drivers upsized
     after setup repair: setup SS 15.0, hold SS -21.0, hold FF -9.5
     round 0: 86 hold endpoints

@@ -274,8 +274,12 @@ written.
   repairs create or change a wire estimate from placement, while the other
   nets keep their routed parasitics, and stops if drivers without
   parasitics grow. That was tried on a small routed block (+45.6 ps read,
-  +41.9 ps extracted, against +45.2 and -17.8 ps before), not yet on the
-  design.
+  +41.9 ps extracted, against +45.2 and -17.8 ps before), and ran on the
+  design in run15: the electrical repair mended 279 slew misses (120 cells
+  resized, 297 buffers in 169 nets) with setup unchanged at +1.6 ps at SS,
+  and the drivers without parasitics stayed at 26. Whether its estimates
+  held on the route is not known, since that route was the fallback's, with
+  violations.
 - In the swap stage's session the timer's worst-slack figure read -1,248 ps
   at SS after the swaps, where the worst path read +7.9 ps and the final
   stage, in a session of its own, read +7.9 ps too. On a small block the
@@ -296,9 +300,14 @@ written.
   ingest); OpenROAD's pin access alone, on run11's database before routing,
   gave both pins an access point. The ECO's answer, since 053eb0c, is to
   remove every signal wire after a stop and route once more from the guides.
-  Run12 met no stop, so that answer has not run, and a stop would cost about
-  50 minutes and a whole detailed route (about 96 minutes). The cause was not
-  found.
+  It first ran in run15, after a stop on
+  `u_compare.u_row_fetch_b.prefetch_even[67]_reg/D`: the full reroute took
+  about 60 minutes and stalled at 214 violations for its last 60 iterations,
+  where the routing stage's route converged in 7, and the ECO stage did not
+  check the router's report. Since accc582 it stops on any violation, and
+  since 4bd38c5 it places fill before its route as the routing stage does,
+  which had not run through a whole ECO when this was written. The cause
+  of the stop and of the stall was not found.
 - The flow does not repeat bit for bit: up to the scan stage every fresh
   build had the same databases (SHA-1), but the clock tree stage's mirroring
   step (`optimize_mirroring`) gave three different results in three builds
@@ -310,8 +319,9 @@ written.
   the 6 ps margin that the ECO repairs to before its reroute, so the chip's
   flat timing has less than the planned room at FF (design review, CR5). The
   recovered database, which is the one handed off, reads +6.9 ps at FF.
-  Since 2a464ad the ECO repairs hold to 8 ps; that has not yet run on the
-  design.
+  Since 2a464ad the ECO repairs hold to 8 ps; in run15 that read +8.0 ps
+  at FF before the ECO's reroute and +5.6 ps on the final extraction, after
+  the fallback's full reroute.
 - The figures in [doc/integration.rst](doc/integration.rst) come from run10's
   recovered database and its views, not from the release's; the release's
   views were built and read by their check in run13, but the document's
