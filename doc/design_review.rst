@@ -374,16 +374,20 @@ and arithmetic before the work started. These are the faults it showed.
        on its latest port register to 39 ps after the mean at SS and no
        more than 40 ps at SS or FF, and the ECO no longer edits the clock
        network.
-     - Tree stage trial t3 (late branches +29 and +33 ps on the placement
-       estimate, run14 record). Not yet checked on routed wires or by
-       sign-off.
+     - Run15, trial t14 on its final extraction: the late branches' port
+       registers up to +43.0, +33.1 and +27.6 ps after the mean at SS, TT
+       and FF, within 44.5 ps, and no ECO chain ahead of a gate; reference
+       B's input paths at +3.6 ps at SS. Not checked by sign-off: that
+       database's ECO route left 214 violations.
    * - RR2
      - Hold repaired to 6 ps before the reroute read +4.9 ps at FF after
        it, since the reroute and extraction took 1.1 ps back.
      - major
      - The ECO repairs hold to 8 ps, and the swap stage reads hold at SS, TT
        and FF on its own extraction and warns under 6 ps.
-     - Tried on a small routed block only; the next routed run.
+     - Run15: +8.0 ps at FF before the ECO's reroute, +5.6 ps at FF
+       (+14.0 at TT, +19.3 at SS) on the final extraction after its
+       fallback's full reroute. Not met.
    * - RR3
      - A 10% cut of standard-cell power does not follow from the levers:
        on estimates the clock network is about 9.5 mW and hold cells about
@@ -391,7 +395,11 @@ and arithmetic before the work started. These are the faults it showed.
      - major
      - The target is derived from the measured baseline, 0.25 X + 0.5 H,
        and the gate size is chosen from measured power.
-     - Baseline rebuilt in run14; its power by group is not yet measured.
+     - Run14 (baseline: standard cells 47.128 mW, X 11.791 mW, 9,823 hold
+       and delay cells) and run15 (t14 routed: 43.881 mW, X 8.721 mW, 5,028
+       cells), both with ``make power-groups`` unchanged. The gate size was
+       not chosen again; every gate stays an ``ICGx4`` of up to 16
+       registers.
    * - RR4
      - The baseline, the trials and a clean ``make signoff`` do not fit one
        run of six hours, and a rebuilt 1.0 is not the released database
@@ -408,5 +416,6 @@ and arithmetic before the work started. These are the faults it showed.
      - minor
      - Eight regions of 65.41 um, and the trunk at double width and spacing
        on M6 and M7.
-     - Tree stage trials (eight regions of 65.41 um, run14 record). The
-       insertion on routed wires is not yet measured.
+     - Run15, t14's final extraction: mean insertion 410.9 ps at SS
+       (baseline 454.8 ps), the trunk bringing the clock to the region
+       heads at about 205 ps; the target of 375 ps was missed.

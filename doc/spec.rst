@@ -602,6 +602,8 @@ for 1.4 times its area.
 With a local tree of three or four levels below the region driver (about
 35 ps each at SS) and a gate of about 45 ps, the mean register insertion
 comes to about 390 to 420 ps at SS, against the target of at most 375 ps.
+Run15 measured 410.9 ps at SS on a routed and extracted build of this
+tree (trial t14), with 51.1 ps of skew outside the late branches.
 
 The top level feeds the grid through the block's M8 and M9 pins from its bump
 array. For the static IR drop we take each rail's bumps 54 um apart in two
