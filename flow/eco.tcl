@@ -338,18 +338,6 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-# Fill
-# Decap and filler cells go in before the router, as in the routing stage,
-# so that both routes work on the same rows.
-set fillers {}
-foreach flavour $flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-
 # Route
 # The router can stop with DRT-1231 (a pin with no access point inside a
 # routing window) on a net that the ECO did not touch, and removing only the
@@ -387,6 +375,15 @@ for {set attempt 0} {$attempt < 2} {incr attempt} {
 }
 puts "ECO route done: $route"
 
+# Fill
+set fillers {}
+foreach flavour $flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 write_db $stage_dir/dce.odb
 
