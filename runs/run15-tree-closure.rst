@@ -351,3 +351,24 @@ These are the power and cell figures of a database whose ECO reroute left
 214 violations; the wires that the violations concern are local (M1 to
 M3), so their share of the clock and signal capacitance is small, but the
 figures are not those of a clean route.
+
+The ECO with fill before its route (run out of memory)
+------------------------------------------------------
+
+Commit 4bd38c5 placed the fill before the ECO's route, as the routing
+stage does. Its ECO stage, run directly (outside make, since the routing
+stage's script had changed since t14's route only in how it reads the
+router's report) on t14's routed database from 21:32, repeated the first
+ECO's repairs line for line (setup +15.0 ps, 91 delay cells, 959 nets to
+route again) and was killed by the kernel 1,114 s in, during the
+incremental route::
+
+    Out of memory: Killed process 17739 (openroad.bin) total-vm:49890104kB, anon-rss:49003356kB
+
+The first ECO's router, without fill, had peaked at 47.8 GB by its own
+count (``DRT-0267 ... peak = 47773.62 (MB)``); the routing stage's, with
+fill, at 45.1 GiB. The ECO's router shares its session with both corners'
+timing graphs and the routed parasitics, so it has less room than the
+routing stage. Commit 9529d78 reverts 4bd38c5. Routing the ECO's edits in
+a session of its own, as the routing stage does, is the next step; it was
+not tried in this run.

@@ -169,9 +169,9 @@ What stands, and what is open:
   block to +15.0 ps and +8.0 ps before its reroute; the full reroute and
   extraction left +3.6 ps at SS and +5.6 ps at FF.
 - The ECO now stops on router violations (accc582, with a must-fail check
-  in `make flow-ci`) and places fill before its route, as the routing
-  stage does (4bd38c5, not yet run through a whole ECO when this was
-  written). Why its fallback reroute stalled is not established.
+  in `make flow-ci`). Fill before its route (4bd38c5) ran it out of memory
+  and was reverted (9529d78). Why its fallback reroute stalled is not
+  established.
 - Still to do for 1.1: a clean ECO route, closure of setup and hold, the
   recovery and hand-off views, doc/integration.rst, and the release run.
 - A tree stage build repeated from the same scan database (run14, t10 and
@@ -304,10 +304,13 @@ written.
   `u_compare.u_row_fetch_b.prefetch_even[67]_reg/D`: the full reroute took
   about 60 minutes and stalled at 214 violations for its last 60 iterations,
   where the routing stage's route converged in 7, and the ECO stage did not
-  check the router's report. Since accc582 it stops on any violation, and
-  since 4bd38c5 it places fill before its route as the routing stage does,
-  which had not run through a whole ECO when this was written. The cause
-  of the stop and of the stall was not found.
+  check the router's report. Since accc582 it stops on any violation. Fill placed
+  before its route, as the routing stage does (4bd38c5), ran the ECO out
+  of the machine's memory (49.0 GB, killed 18.5 minutes in) and was
+  reverted (9529d78): the ECO routes inside a session that also holds both
+  corners' timing and parasitics. The cause of the stop and of the stall
+  was not found; routing the ECO's edits in a session of its own is the
+  next thing to try.
 - The flow does not repeat bit for bit: up to the scan stage every fresh
   build had the same databases (SHA-1), but the clock tree stage's mirroring
   step (`optimize_mirroring`) gave three different results in three builds
