@@ -358,9 +358,9 @@ The ECO with fill before its route (run out of memory)
 Commit 4bd38c5 placed the fill before the ECO's route, as the routing
 stage does. Its ECO stage, run directly (outside make, since the routing
 stage's script had changed since t14's route only in how it reads the
-router's report) on t14's routed database from 21:32, repeated the first
-ECO's repairs line for line (setup +15.0 ps, 91 delay cells, 959 nets to
-route again) and was killed by the kernel 1,114 s in, during the
+router's report) on t14's routed database from 21:32, gave the first
+ECO's summary lines from ``before:`` to ``ECO route: incremental`` again,
+unchanged (setup +15.0 ps, 91 delay cells, 959 nets to route again) and was killed by the kernel 1,114 s in, during the
 incremental route::
 
     Out of memory: Killed process 17739 (openroad.bin) total-vm:49890104kB, anon-rss:49003356kB
