@@ -252,9 +252,10 @@ handoff-check` reads each of them as the chip will
 ([doc/integration.rst](doc/integration.rst)).
 
 CI runs `bash .ci/run`, which installs pytest, checks that the tools are
-present and runs `make ci`. It passed on commit 8e8639e in a fresh clone with
-an empty HOME (1,134 s). Later commits had not run in CI when this was
-written.
+present and runs `make ci`. It passed (5 of 5 steps) on commit 8c0c6bc in a
+fresh clone with an empty HOME, in about 10 minutes on run15's machine; the
+clone had no locked copy beside it, so its `lock` item read not
+applicable there. Later commits had not run in CI when this was written.
 
 ## Open items and known weaknesses
 
