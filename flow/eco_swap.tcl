@@ -123,6 +123,108 @@ for {set round 0} {$round < $max_rounds} {incr round} {
 }
 note "swaps: [expr {[llength $swaps] / 2}], undone for hold: $undone"
 
+# Enable gates
+# A clock gate's enable needs about 18 ps less setup at SS one flavour
+# faster (RVT to LVT), and the gate then passes the clock about 13 ps
+# sooner. A gate whose enable is still below the setup margin takes the
+# faster flavour, which moves no wire, where the gate and its registers keep
+# their setup and hold slack down to the margins or to their own slack
+# before, and where its registers' clock stays within the window below and
+# no earlier than the earliest register's at SS and FF, so that the skew
+# does not grow.
+set window_ps 44.2
+proc register_arrivals {} {
+  dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk
+}
+proc arrival_bounds {arrivals} {
+  set bounds {}
+  foreach corner {SS TT FF} {
+    set values [lmap {pin times} $arrivals {expr {[dict get $times $corner] * 1e12}}]
+    dict set bounds $corner [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values]]
+  }
+  return $bounds
+}
+# {corner ps} of each register clock pin that a gate's output drives
+proc gated_arrivals {driver} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_register_clock]} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk]} continue
+    lappend found [dict map {corner seconds} [dict get $times core_clk] {expr {$seconds * 1e12}}]
+  }
+  return $found
+}
+proc gate_cells {driver} {
+  set cells [list [$driver instance]]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend cells [$pin instance]
+    }
+  }
+  return $cells
+}
+set bounds [arrival_bounds [register_arrivals]]
+set enable_gates {}
+foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $setup_margin_ps] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] ne "ENA"} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    dict set enable_gates [$inst getName] $inst
+  }
+}
+set enable_swaps 0
+dict for {name inst} $enable_gates {
+  set old [$inst getMaster]
+  set twin [flavour_twin [$old getName] $faster]
+  if {$twin eq "NULL"} {
+    note "enable gate $name: no faster flavour"
+    continue
+  }
+  set driver [get_pins $name/GCLK]
+  set cells [gate_cells $driver]
+  set before [lmap cell $cells {list [worst_setup_ps $cell] [hold_slack $cell]}]
+  $inst swapMaster $twin
+  set failed {}
+  foreach cell $cells pair $before {
+    lassign $pair setup hold
+    set setup_after [worst_setup_ps $cell]
+    set hold_after [hold_slack $cell]
+    if {$setup_after < min($setup_margin_ps, $setup) && $setup_after <= $setup} {
+      set failed [format "setup of %s %.1f to %.1f ps" [get_full_name $cell] $setup $setup_after]
+      break
+    }
+    if {$hold_after < min($hold_margin_ps, $hold)} {
+      set failed [format "hold of %s %.1f to %.1f ps" [get_full_name $cell] $hold $hold_after]
+      break
+    }
+  }
+  if {$failed eq ""} {
+    foreach times [gated_arrivals $driver] {
+      dict for {corner ps} $times {
+        if {![dict exists $bounds $corner]} continue
+        lassign [dict get $bounds $corner] mean earliest
+        if {abs($ps - $mean) > $window_ps || ($corner ne "TT" && $ps < $earliest)} {
+          set failed [format "a register's clock at %.1f ps at %s, mean %.1f, earliest %.1f" $ps $corner $mean $earliest]
+          break
+        }
+      }
+      if {$failed ne ""} break
+    }
+  }
+  if {$failed ne ""} {
+    $inst swapMaster $old
+    note "enable gate $name: faster flavour undone, $failed"
+    continue
+  }
+  lappend swaps $name [$twin getName]
+  incr enable_swaps
+}
+note "enable gates: [dict size $enable_gates] below $setup_margin_ps ps, $enable_swaps one flavour faster; [summary]"
+
 # Hold by flavour
 # Endpoints under the hold margin at SS, TT or FF, with 1 ps to spare, take
 # a slower flavour on their worst path where the cell keeps the setup margin.
@@ -202,9 +304,6 @@ note "electrical swaps: $electrical_swaps, pins left over a limit: $left"
 # stage's.
 set late_limit_ps 44.2
 set late_setup_guard_ps 3
-proc register_arrivals {} {
-  dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk
-}
 proc late_gates {corners limit_ps} {
   set arrivals [register_arrivals]
   set gates {}
@@ -224,15 +323,6 @@ proc late_gates {corners limit_ps} {
     }
   }
   return [dict values $gates]
-}
-proc gate_cells {driver} {
-  set cells [list [$driver instance]]
-  foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
-    if {[get_property $pin direction] eq "input"} {
-      lappend cells [$pin instance]
-    }
-  }
-  return $cells
 }
 set late_swaps 0
 foreach item [late_gates {SS TT FF} $late_limit_ps] {
@@ -300,6 +390,7 @@ puts $report [format "undone_for_hold %d" $undone]
 puts $report [format "hold_swaps %d" [expr {[llength $hold_swaps] / 2}]]
 puts $report [format "electrical_swaps %d" $electrical_swaps]
 puts $report [format "electrical_pins_left %d" $left]
+puts $report [format "enable_gate_swaps %d" $enable_swaps]
 puts $report [format "late_gate_swaps %d" $late_swaps]
 puts $report [format "late_gates_left %d" $late_left]
 foreach corner {SS FF} {
