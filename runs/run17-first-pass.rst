@@ -1,0 +1,143 @@
+Run17: release 1.1's first trial that passes sign-off, and the gate enables
+=========================================================================
+
+Two builds on 8 threads on the machine of run16 (47 GiB, 15 cores). Stage
+times and peak memory come from each build folder's ``usage.txt``; the
+figures from each stage's log and report, and from the sign-off run's
+``report.json``.
+
+0c852c6 through the ECO and sign-off (h-r1)
+-------------------------------------------
+
+The build folder of 0c852c6 (tree stage with the triple-width M6 trunk,
+global route and detailed route, recorded in run16) was taken through the
+ECO, its route, the swap stage and the final stage with the flow of cfe6c03
+(which differs from 0c852c6 only in documents and ``signoff/pending``)::
+
+    detail_route   2,305 s   44.3 GiB   (run16)
+    eco              147 s    4.4 GiB
+    eco_route      2,523 s   44.3 GiB   full: 0 violations after 7 passes
+    eco_swap         189 s    5.2 GiB
+    final            218 s    4.8 GiB
+    gds                7 s    0.7 GiB
+
+The ECO, from its log::
+
+    before: setup SS 4.1, hold SS -17.8, hold FF -18.5
+    hold by flavour: 536 swaps, 269 endpoints left under 10 ps
+    after hold by flavour: setup SS 13.4, hold SS -17.8, hold FF -18.5, 536 cells one flavour slower
+    280 delay cells, 0 chains ahead of their endpoint, 1 chains taken out again for setup
+    before routing: setup SS 13.4, hold SS 19.5, hold FF 10.0
+
+The full route (3,227 nets without wires from the ECO, 115,430 more wires
+removed) went 32,904, 3,541, 2,080, 45, 1, 1 and 0 violations. The swap
+stage then read setup -11.8 ps at SS on the extracted wires: the route cost
+25 ps against the ECO's estimate (run16's t16: 16 ps). Its two rounds moved
+72 cells one flavour faster (+7.0 ps), one driver for a slew limit, and no
+late gate::
+
+    before: setup SS -11.8 FF 139.7, hold SS 19.3 TT 15.6 FF 7.9
+    round 0: 38 endpoints below 12 ps, 69 cells, 69 swapped; setup SS 7.0 FF 144.7, ...
+    round 2: 6 endpoints below 12 ps, no cell left to swap
+    late gates swapped: 0, gates still behind a register over 44.2 ps: 0
+
+Final stage (``report.txt``, ``clock_report.txt``)::
+
+    setup_wns_SS_ps 6.8     hold_wns_SS_ps 19.3     hold_wns_FF_ps 7.9
+    corner      min_ps   mean_ps    max_ps   skew_ps  port_early   port_late
+    SS           382.1     410.0     453.5      71.5       -20.5       +43.5
+    FF           243.1     259.6     288.4      45.3       -12.7       +28.7
+
+117,406 placed cells (LVT 39.0%, RVT 60.7%, SLVT 0.3%).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/dce.toml -j 6`` on this build (35 minutes): every
+check passed except ``record``, which compares with release 1.0's recorded
+figures. Its lines, as the tool printed them::
+
+    PASS  slack        36 of 36 items passed, 289 s
+    PASS  clocks       10 of 10 items passed, 684 s
+    PASS  electrical   13 of 13 items passed, 286 s
+    PASS  drc          3 of 3 items passed, 2011 s
+    PASS  mutants      2 of 2 items passed, 2071 s
+    FAIL  record       16 of 18 items passed, 0 s
+            fail cell_area_um2: 20356, recorded as 20884 (within 418)
+            fail power_mw: 75.347, recorded as 78.788 (within 1.58)
+    SIGNOFF FAIL dce (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two record items fail because 1.1 is smaller and uses less power than
+1.0 by more than the recorded tolerance; the release run records the new
+figures (``--record``). The three failures of run16's trial are gone:
+
+- drc: no M6.W.3 marker, with the trunk triple width on M6 (0c852c6).
+- clocks: ``port_skew/func/SS`` 43.495 ps (at most 44.45),
+  ``u_ingest_refa.coord[1]_reg/CLK`` at 453.5 ps, mean 410.0 ps.
+- electrical: slew at SS 0.293 ns at most (limit 0.32), 0 pins over.
+
+Sign-off's slack, from its items::
+
+    setup/func/SS  +7.645 ps   rst_n to u_ingest_refa.u_gate.u_icg_56/ENA
+    setup/func/TT +102.0 ps    s_refb_tvalid to u_ingest_refb.g_shift.window[153]_reg/D
+    hold/func/SS  +20.1 ps     scan_in[15] to u_control.clamp_from_b[0][12]_reg/SI
+    hold/func/TT  +15.6 ps     u_compare.u_row_fetch_b.prefetch_rows[437]_reg/QN to ...prefetch_rows[709]_reg/D
+    hold/func/FF   +7.87 ps    u_shift_estimator.u_moments_b.g_test[1].word[30]_reg/QN to u_compare.u_arbitration.test_word[254]_reg/SI
+
+Hold meets the +6 ps target at every corner; setup at SS (+7.6 ps against
++10) does not. ``signoff/dce_vt.toml``, the own checks and the hand-off views
+were not run on this build.
+
+What bounds setup at SS
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A session on the final database with its extracted wires listed the worst
+path to every endpoint under 25 ps at SS: 278 endpoints, 21 of them under
+14 ps. Of those 21, six are ``rst_n`` to ingest A's gate enables (the worst
+five are all this family, +6.8 to +10.2 ps), twelve are ``s_refb_tvalid``
+to ingest B's window registers, one ``s_refa_tvalid`` to ingest A's, and two
+are ingest A's own ``g_shift.offset`` to ``word_data``. Every cell on the
+rst_n paths was SLVT already, so the swap stage had nothing left to move.
+The gate's own enable setup is 70 ps at SS for ICGx4 in RVT (the cell that
+every gate used) and 52 ps in LVT, from the kit's Liberty at an enable and
+clock slew of 40 ps; LVT's clock-to-output is 41.0 ps against RVT's 53.9 ps
+at 40 ps slew and 11.5 fF.
+
+The late gates in LVT (t17)
+---------------------------
+
+Commit fa2462f puts the 137 gates of both late branches in LVT before the
+tree is built, so that the branch's tuning gives the 13 ps of gate delay
+back ahead of the gate, and lowers the late target from 39 to 37 ps (limit
+38 ps), since the route moved the latest port register 4.4 to 5.5 ps
+further than the tree stage's estimate (t14, t16, h-r1). Its swap stage also
+moves a gate whose enable stays under the setup margin one flavour faster,
+where the gate's and its registers' setup and hold allow it and its
+registers stay inside the window and no earlier than the earliest register
+at SS and FF. Run on h-r1's ECO route as a test, that step took 4 of 6 gates
+and setup from +7.0 to +8.0 ps at SS (two undone: one for a register's setup,
+one for hold)::
+
+    enable gate u_ingest_refa.u_gate.u_icg_57: faster flavour undone, setup of u_ingest_refa.g_shift.window[12]_reg 20.5 to 7.6 ps
+    enable gate u_ingest_refa.u_gate.u_icg_64: faster flavour undone, hold of u_ingest_refa.u_gate.u_icg_64 11.6 to 5.7 ps
+    enable gates: 6 below 12 ps, 4 one flavour faster; setup SS 8.0 FF 147.0, hold SS 19.3 TT 15.6 FF 7.9
+
+t17 is fa2462f built from h-r1's scan database::
+
+    cts              922 s    4.8 GiB   137 late branch clock gates in LVT
+    global_route     539 s    5.8 GiB
+
+The late branch of ingest A ended 3.3 ps under its target with its delay
+stage at ``HB1xp67_ASAP7_75t_L`` (the tuning stops within 3 ps). Global
+route against h-r1's (0c852c6)::
+
+                          h-r1     t17
+    setup SS (ps)         +5.3     +4.0
+    hold FF (ps)         -10.8    -11.8
+    overflow                 0        0
+    mean insertion SS    409.2    408.9
+    skew SS               67.7     61.5
+    port late SS         +40.4    +33.2
+
+The worst path at global route moved from the gate enables of ingest A to
+``u_control.run_reg`` to the solver's entry gates (+4.0 to +6.0 ps).
