@@ -236,6 +236,18 @@ fillers.
      - 119,791 (t14, final); 117,422 (t16, final)
      - 54,760
      - `run16-eco-route.rst <run16-eco-route.rst>`_
+   * - run17
+     - 0c852c6 with cfe6c03's flow (h-r1); fa2462f (t17)
+     - h-r1: final stage and ``signoff run signoff/dce.toml``, every check
+       passed but record (1.0's recorded area and power); t17: global route
+     - +7.6 (h-r1, sign-off); +4.0 (t17, global route)
+     - 0 (h-r1, sign-off)
+     - +20.1 / +7.9 (h-r1, sign-off; TT +15.6)
+     - 0 (h-r1 and t17, global route)
+     - 0 (h-r1, sign-off's deck and the ECO's route)
+     - 117,406 (h-r1, final)
+     - 54,760
+     - `run17-first-pass.rst <run17-first-pass.rst>`_
 
 First synthesis
 ---------------
