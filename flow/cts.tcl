@@ -329,26 +329,6 @@ foreach stage $late_stages group $late_sinks {
 }
 puts "sinks by region from the south: [join [lmap group $region_sinks {llength $group}] {, }]"
 puts "late branches: [join [lmap group $late_sinks region $late_regions {format {%d sinks off region %d} [llength $group] $region}] {, }]"
-
-# Late branch gates
-# The late branches' gate enables come from input ports and are their worst
-# setup paths (rst_n to the ingest gates). ICGx4 in LVT needs about 18 ps less
-# enable setup at SS than in RVT, and passes the clock about 13 ps sooner at
-# a leaf load; the branch's tuning below gives that time back ahead of the
-# gate, so the enable gains both. Every gate of a late branch takes the LVT
-# cell before the tree is built, which keeps the branch's spread.
-set late_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set late_gates 0
-foreach group $late_sinks {
-  foreach sink $group {
-    set inst [[lindex $sink 0] getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && ![drives_macro $inst]} {
-      $inst swapMaster $late_gate_master
-      incr late_gates
-    }
-  }
-}
-puts "$late_gates late branch clock gates in LVT"
 if {[llength [$port_net getITerms]] != 1} {
   utl::error FLW 64 "the port net still drives [expr {[llength [$port_net getITerms]] - 1}] sinks"
 }
@@ -951,11 +931,10 @@ puts "[llength $pads] early clock gates padded"
 # Each late branch is tuned on its latest port register, which is brought to
 # $late_target_ps after the mean at SS, and no more than $late_limit_ps after
 # it at SS or FF. That leaves room below the port window of 44.5 ps for the
-# routed wires, which took the latest port register 4.4 to 5.5 ps further
-# from a target of 39 ps. The branch's own spread puts its latest port
-# register some way after its mean, so the mean is not what the window bounds.
-set late_target_ps 37
-set late_limit_ps 38
+# routed wires. The branch's own spread puts its latest port register some
+# way after its mean, so the mean is not what the window bounds.
+set late_target_ps 39
+set late_limit_ps 40
 estimate_parasitics -placement
 set arrivals [branch_arrivals]
 set all_means [branch_means $arrivals all]
