@@ -124,8 +124,14 @@ one for hold)::
 
 t17 is fa2462f built from h-r1's scan database::
 
-    cts              922 s    4.8 GiB   137 late branch clock gates in LVT
-    global_route     539 s    5.8 GiB
+    cts              927 s    4.8 GiB   137 late branch clock gates in LVT
+    global_route     557 s    5.8 GiB
+    detail_route   2,417 s   43.7 GiB   0 violations after 7 passes
+    eco              160 s    4.4 GiB
+    eco_route      2,781 s   44.5 GiB   full: 0 violations after 7 passes
+    eco_swap         187 s    5.2 GiB
+    final            256 s    4.8 GiB
+    gds                9 s    0.7 GiB
 
 The late branch of ingest A ended 3.3 ps under its target with its delay
 stage at ``HB1xp67_ASAP7_75t_L`` (the tuning stops within 3 ps). Global
@@ -141,3 +147,63 @@ route against h-r1's (0c852c6)::
 
 The worst path at global route moved from the gate enables of ingest A to
 ``u_control.run_reg`` to the solver's entry gates (+4.0 to +6.0 ps).
+
+The ECO and the route of t17::
+
+    before: setup SS -8.3, hold SS -17.7, hold FF -17.8
+    311 delay cells, 2 chains ahead of their endpoint, 5 chains taken out again for setup
+    before routing: setup SS 15.0, hold SS 19.0, hold FF 10.0
+
+and the swap stage, after the full route (3,401 nets without wires from the
+ECO, 115,261 more wires removed; 33,283 to 0 violations in 7 passes)::
+
+    before: setup SS -17.1 FF 136.5, hold SS 20.0 TT 13.6 FF 6.2
+    round 0: 25 endpoints below 12 ps, 45 cells, 45 swapped; setup SS 2.9 FF 141.1, ...
+    round 3: 7 endpoints below 12 ps, no cell left to swap
+    enable gates: 0 below 12 ps, 0 one flavour faster; setup SS 2.9 FF 141.5, ...
+    after: setup SS 2.9 FF 141.5, hold SS 20.0 TT 15.0 FF 7.1
+
+Final stage of t17 against h-r1's::
+
+                          h-r1     t17
+    setup SS (ps)         +6.8     +2.9
+    hold SS / FF (ps)  +19.3 / +7.9   +20.0 / +7.1
+    mean insertion SS    410.0    410.1
+    skew SS               71.5     67.5
+    port late SS         +43.5    +39.5
+
+No gate enable is left among the endpoints under the margin: the LVT gates
+did what they were meant to. But the five worst paths are now all
+``s_refb_tvalid`` to ingest B's window registers (+2.9, then +10.3 to
++11.7 ps). The worst of them runs through an ``AND3x4`` of 101 ps into a
+``BUFx10`` with 60 loads and an ``AOI211x1`` of 82 ps, all SLVT, and captures
+at ``u_ingest_refb.u_gate.u_icg_52``'s registers. Ingest B's late branch
+came out about 5 ps earlier than in h-r1 (tree stage: latest port register
++35.1 against +40.0 ps), 2 ps from the lower target and the rest from the
+tuning, which stops once a branch is within 3 ps of its target. The route
+also took 32 ps from the ECO's estimate (h-r1: 25). t17 was not signed off.
+
+Commit 47341ac returns the tree stage to 0c852c6's and keeps the swap
+stage's enable step. Moving the late branches to a finer tuning, with the
+LVT gates and a target that keeps the latest port register at most 38.9 ps
+after the mean on estimated wires (5.5 ps under the window, the largest
+route shift seen), is left for a later trial.
+
+The candidate: h-r1 with the enable step (h-r1b)
+-------------------------------------------------
+
+h-r1's ECO route, the swap stage of 47341ac (the step above: 4 of 6 gates)
+and its final stage::
+
+    eco_swap         211 s              77 swaps (72 setup, 4 enable gates, 1 electrical)
+    final            206 s    4.8 GiB
+
+    setup_wns_SS_ps 7.8     hold_wns_SS_ps 19.3     hold_wns_FF_ps 7.9
+    SS           382.1     410.0     453.5      71.5       -20.5       +43.5
+    FF           243.1     259.6     288.4      45.3       -12.7       +28.7
+
+Every stage of h-r1b was built from the sources of 47341ac: the scan and
+earlier stages and the tree stage of 0c852c6 (equal in ``flow/``), the
+routes and ECO of cfe6c03 (equal in ``flow/`` to 0c852c6), and the swap and
+final stages of 47341ac. Its stage stamps were written from those sources,
+so that ``make signoff`` ran on it without rebuilding.

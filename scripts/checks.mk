@@ -15,6 +15,7 @@ THREADS ?= 8
 # tb/models.
 CELL_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
 CELL_MODELS := $(CHECK_BUILD)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv scripts/models/ICGx2_ASAP7_75t_R.sv scripts/models/ICGx4_ASAP7_75t_R.sv \
+	scripts/models/ICGx4_ASAP7_75t_L.sv scripts/models/ICGx4_ASAP7_75t_SL.sv \
 	tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv
 
 $(CHECK_BUILD)/cells.v: $(CELL_LIBERTY)

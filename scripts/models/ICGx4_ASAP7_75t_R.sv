@@ -1,4 +1,4 @@
-// Simulation model of the kit's integrated clock gate, drive 4, for the gates in front of the SRAMs
+// Simulation model of the kit's integrated clock gate, drive 4, RVT: the cell of every clock gate and clone after the tree stage
 module ICGx4_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,

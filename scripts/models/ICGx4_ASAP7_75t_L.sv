@@ -1,0 +1,19 @@
+// Simulation model of the kit's integrated clock gate, drive 4, LVT: the same function as the RVT cell
+module ICGx4_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
