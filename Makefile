@@ -63,19 +63,22 @@ signoff-early: $(BUILD)/flow/global_place/dce.odb
 lock:
 	$(SIGNOFF) lock
 
-# Whole sign-off: the flow to GDS, then three branches side by side: the
-# command on the closed database (signoff/dce.toml) in both modes at every
-# corner, the project's own checks on it, and the leakage recovery ECO
-# followed by the command on the recovered database (signoff/dce_vt.toml)
-# beside its threshold-voltage targets and the hand-off views with their
-# check. Every branch runs to its end, and the target fails if any step
-# failed. The command exits 0 on SIGNOFF OPEN, while pending items remain.
-# The two sign-off runs take SIGNOFF_SPLIT_CORES each, the own checks two
-# threads and the recovery ECO VT_THREADS, within the machine's 15 cores.
+# Whole sign-off: the flow to GDS, then the command on the closed database
+# (signoff/dce.toml) in both modes at every corner beside the project's own
+# checks on it and the leakage recovery ECO with its threshold-voltage
+# targets and the hand-off views with their check; once the first sign-off
+# run has ended, the command on the recovered database (signoff/dce_vt.toml).
+# Two sign-off runs side by side need more than the machine's 47 GiB at this
+# size: the routing check's session takes about 10 GiB beside each run's own
+# 9 to 15 GiB, and in a trial one such session was killed for memory. Every
+# branch runs to its end, and the target fails if any step failed. The
+# command exits 0 on SIGNOFF OPEN, while pending items remain. Each sign-off
+# run takes SIGNOFF_SPLIT_CORES, the own checks two threads and the recovery
+# ECO VT_THREADS, within the machine's 15 cores.
 OWN_CHECKS := flow-check-final flow-vt-mix scan-shift four-state latency-count
 SIGNOFF_SPLIT_CORES ?= 6
 
-.PHONY: own-checks flow-check-final recovery-checks
+.PHONY: own-checks flow-check-final recovery-checks signoff-vt
 signoff: flow-final
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
@@ -83,8 +86,9 @@ signoff: flow-final
 		>$(BUILD)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks THREADS=2 >$(BUILD)/logs/own-checks.log 2>&1 & own_pid=$$!; \
 	$(MAKE) --no-print-directory recovery-checks >$(BUILD)/logs/recovery.log 2>&1 || status=1; \
-	wait $$own_pid || status=1; \
 	wait $$signoff_pid || status=1; \
+	$(MAKE) --no-print-directory signoff-vt >$(BUILD)/logs/signoff-vt.log 2>&1 || status=1; \
+	wait $$own_pid || status=1; \
 	echo "=== own checks on the closed database"; \
 	grep -E '^(pass|FAIL|PASS|[0-9]+ passed)' $(BUILD)/logs/own-checks.log; \
 	echo "=== recovery ECO, its targets and the hand-off views"; \
@@ -93,12 +97,11 @@ signoff: flow-final
 	echo "=== signoff/dce_vt.toml"; tail -n 30 $(BUILD)/logs/signoff-vt.log; \
 	exit $$status
 
-# The recovered database's branch of the whole sign-off
+# The recovered database's branch of the whole sign-off, without its
+# sign-off run
 RECOVERY_STEPS := flow-vt-targets handoff handoff-check
 recovery-checks: flow-vt-recovery
 	@status=0; \
-	$(SIGNOFF) run signoff/dce_vt.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SPLIT_CORES) --out $(BUILD)/signoff/dce_vt \
-		>$(BUILD)/logs/signoff-vt.log 2>&1 & vt_pid=$$!; \
 	pass=0; fail=0; \
 	for step in $(RECOVERY_STEPS); do \
 		echo "=== $$step"; \
@@ -106,8 +109,11 @@ recovery-checks: flow-vt-recovery
 		else fail=$$((fail+1)); status=1; echo "FAIL  $$step"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
-	wait $$vt_pid || status=1; \
 	exit $$status
+
+# The command on the recovered database
+signoff-vt: flow-vt-recovery
+	$(SIGNOFF) run signoff/dce_vt.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SPLIT_CORES) --out $(BUILD)/signoff/dce_vt
 
 own-checks:
 	@pass=0; fail=0; \
