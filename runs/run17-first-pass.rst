@@ -207,3 +207,63 @@ earlier stages and the tree stage of 0c852c6 (equal in ``flow/``), the
 routes and ECO of cfe6c03 (equal in ``flow/`` to 0c852c6), and the swap and
 final stages of 47341ac. Its stage stamps were written from those sources,
 so that ``make signoff`` ran on it without rebuilding.
+
+Trial sign-off of the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` (without ``--record``) on h-r1b, as ``build/flow``, with
+both sign-off runs side by side beside the own checks and the recovery,
+as the Makefile then had it. The closed database's ``routing`` check ended
+in an error: the kernel killed its OpenROAD session for memory, from the
+kernel log::
+
+    Out of memory: Killed process 30739 (openroad.bin) total-vm:10529004kB, anon-rss:10117796kB, ...
+    ERROR routing      5 of 6 items passed, 590 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 217 STEP 2428 ;; see .../routing/tile17-2.log
+
+The two sign-off processes held 14.5 and 9.1 GiB at that moment. Commit
+5ce5308 starts the recovered database's sign-off run only once the closed
+database's has ended. The routing check was then run again on its own
+(``signoff run signoff/dce.toml --only routing``) and passed, 6 of 6, in
+658 s.
+
+The own checks first failed in three of five (``no model of
+ICGx4_ASAP7_75t_L``: the swap stage's enable step had moved four gates to
+LVT); with the models of 424cf67 they passed, 5 of 5, on the same final
+netlist. The recovery branch passed, 3 of 3: RVT 98.1% and SLVT 0.1% of
+117,406 cells, the hand-off views, and their check at SS and FF.
+
+The two sign-off runs, closed and recovered::
+
+    SIGNOFF FAIL dce (not signed off): 27 passed; failed: routing, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  routing      6 of 6 items passed, 658 s      (run alone)
+    SIGNOFF FAIL dce_vt (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+    record, closed:     fail cell_area_um2: 20356, recorded as 20884 (within 418)
+                        fail power_mw: 75.349, recorded as 78.788 (within 1.58)
+    record, recovered:  fail cell_area_um2: 20356, recorded as 20884 (within 418)
+                        fail power_mw: 74.166, recorded as 77.463 (within 1.55)
+
+So every check of both configurations passed but ``record``, which holds
+release 1.0's figures until the release run records 1.1's. Figures from the
+two runs' ``report.json``::
+
+                          closed (dce)                     recovered (dce_vt)
+    setup SS / TT / FF    +8.8 / +102.4 / +147.5 ps        +5.0 / +98.1 / +143.6 ps
+    hold SS / TT / FF     +20.3 / +15.6 / +7.9 ps          +19.3 / +17.8 / +6.7 ps
+    worst setup at SS     rst_n to u_ingest_refa.u_gate.u_icg_57/ENA
+                                                           u_control.line_now[9]_reg/QN to u_control.past_end[1]_reg/D
+    port registers SS     43.52 ps (limit 44.45)           43.60 ps
+    clock slew TT         45.37 ps (limit 60)              44.67 ps
+    IR drop               2.34% VSS, 1.75% VDD             2.32% VSS
+    power, TT workload    75.35 mW                         74.17 mW
+    frozen                -                                24 of 24 items, 0 changes
+
+Power by group (``make power-groups``) and clock levels (``make
+clock-levels CLOCK_LATE='clock_late_*'``) on the closed database::
+
+    X clock network      8.724 mW (2,847 cells)
+    standard cells      43.685 mW
+    H hold and delay     0.109 mW, 2,664 cells (2,384 tree stage, 280 ECO)
+    mean insertion SS   410.0 ps; skew 71.5 ps, 48.9 ps outside the late branches
+    leakage at TT       102.1 uW closed, 24.4 uW recovered (recovery stage)
