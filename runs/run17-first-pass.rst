@@ -267,3 +267,15 @@ clock-levels CLOCK_LATE='clock_late_*'``) on the closed database::
     H hold and delay     0.109 mW, 2,664 cells (2,384 tree stage, 280 ECO)
     mean insertion SS   410.0 ps; skew 71.5 ps, 48.9 ps outside the late branches
     leakage at TT       102.1 uW closed, 24.4 uW recovered (recovery stage)
+
+The layout picture ``run17-routed.png`` is drawn from the candidate's final
+GDS by ``scripts/routed_picture.py``, with the segments of the trunk's, the
+regions' and the late branches' nets (12 nets, 185 segments) in red, written
+from its DEF by ``python3 scripts/def_net_paths.py dce.def
+'clock_trunk*_net' 'clock_late_*_net' 'clock_region_*_net'``.
+
+Stage times of the candidate's trial sign-off, from ``build/flow/usage.txt``
+and the logs: recovery stage 440 s, hand-off views 9 to 74 s a step
+(``build/handoff-work/usage.txt``), the closed database's sign-off run
+about 35 minutes and the recovered one's 33 minutes (1,996 s to its last
+check), side by side.
