@@ -276,6 +276,6 @@ from its DEF by ``python3 scripts/def_net_paths.py dce.def
 
 Stage times of the candidate's trial sign-off, from ``build/flow/usage.txt``
 and the logs: recovery stage 440 s, hand-off views 9 to 74 s a step
-(``build/handoff-work/usage.txt``), the closed database's sign-off run
-about 35 minutes and the recovered one's 33 minutes (1,996 s to its last
-check), side by side.
+(``build/handoff-work/usage.txt``); the closed database's sign-off run
+reached its last check at 1,708 s and the recovered one's at 1,996 s, side
+by side; the routing check alone took 658 s.
