@@ -10,14 +10,18 @@ leaves from the south, toward the defect merger. Ports and transfers are
 specified in *Die compare engine: interface*, and the floorplan and clocking in
 *Die compare engine: specification*.
 
-Run10's closed database passed sign-off, and the views are built from its
-leakage-recovered database (run10 recovery), which was signed off again with
-its placement, wires and clock tree frozen. Figures below name the run that
-produced them. Those of the recovered database come from ``make handoff`` and
-``make handoff-check`` on it (run10 recovery). Those from "run6's final
-database" come from an earlier trial of the same targets before closure, and
-stand where run10 kept run6's floorplan, grid and chains, or where they were
-not read out again.
+The views are built from the leakage-recovered database, which sign-off
+judges again with its placement, wires and clock tree frozen to the closed
+database. Figures below name the run that produced them. Those marked
+"run17" come from release 1.1's candidate build (h-r1b, the sources of
+commit 47341ac): ``make signoff`` on it, as a trial, built the recovered
+database and its views and ran ``make handoff-check``, and both
+configurations passed every sign-off check but ``record`` (*Run17*, in
+``runs/``). Release 1.1's own run has not been made; until it has, these
+are the candidate's figures. Those from "run6's final database" come from
+an earlier trial before release 1.0's closure, and stand where the flow
+keeps run6's floorplan, grid and chains, or where they were not read out
+again.
 
 Views
 -----
@@ -70,7 +74,9 @@ On run6's final database at SS the cell made the mean clock arrival 9.8 ps
 later, every setup arc 9.1 ps shorter and every hold arc 10.4 ps longer. The
 models hold no on-chip variation and no clock uncertainty, because
 ``write_timing_model`` sets the derates aside. The chip's own derates apply on
-top.
+top. In the candidate's models (run17) the clock tree path of ``core_clk``
+reads 357.1 ps (min) and 472.4 ps (max) rising at SS, and 230.7 and
+287.3 ps at FF.
 
 In the models, 222 inputs have a setup and a hold arc against ``core_clk`` and
 all 63 outputs a clock-to-output arc. Four inputs have no arc: the three
@@ -85,11 +91,12 @@ The mode SDCs name a register as the reference for the port budgets (see
 `Clock`_). The flow's own SDCs find that register with a script of the
 sign-off tool, and the written copies name it, so the chip team can read them
 without that script. In the recovered database the functional mode counts
-from ``u_compare.u_row_fetch_a.prefetch_rows[112]_reg/CLK`` and the shift
-mode from ``u_ingest_refa.run_reg/CLK`` (run10 recovery).
+from ``u_shift_estimator.u_moments_a.g_line[0].word[71]_reg/CLK`` and the
+shift mode from ``_146851_/CLK``, a register that synthesis left unnamed
+(run17).
 
-On the recovered database the views came out as follows (run10 recovery,
-one trial).
+On the recovered database the views came out as follows (run17, one
+trial).
 
 .. list-table::
    :header-rows: 1
@@ -99,21 +106,21 @@ one trial).
      - Step time and peak memory
    * - ``dce.lef``, ``dce_vt.txt``
      - 50 kB, 292 pins (290 signals, ``VDD``, ``VSS``)
-     - 19 s, 1.0 GiB
+     - 9 s, 1.0 GiB
    * - ``dce_SS.lib``
      - 202 kB
-     - 110 s, 2.1 GiB
+     - 70 s, 2.1 GiB
    * - ``dce_FF.lib``
      - 202 kB
-     - 134 s, 2.2 GiB
+     - 74 s, 2.1 GiB
    * - ``dce_func.sdc``
-     - 142 kB
-     - 107 s, 2.7 GiB
+     - 146 kB
+     - 51 s, 2.7 GiB
    * - ``dce_shift.sdc``
-     - 128 kB
-     - 86 s, 2.1 GiB
+     - 120 kB
+     - 46 s, 2.1 GiB
    * - ``dce.gds``, ``dce.v``, ``dce.spef``
-     - 175 MB, 25 MB, 209 MB
+     - 171 MB, 25 MB, 201 MB
      - copies
 
 Pins
@@ -121,8 +128,9 @@ Pins
 
 Every signal pin is on the north or the south edge, on M5 or M7. The table
 lists the pins of the LEF abstract of
-run6's final database, as ``make handoff-check`` reads them. Run10 and its
-recovery keep run6's floorplan and pins. Positions are the
+run6's final database, as ``make handoff-check`` reads them. The
+candidate's abstract (run17) has the same pins at the same places, layers
+and edges. Positions are the
 pins' centres along the edge, from the west corner. Streams keep their bits in
 order.
 
@@ -182,7 +190,8 @@ The floorplan script places the pins at run time: each stream as one ordered
 group, the result stream on the south edge and the rest on the north edge, on
 the vertical layers M5 and M7 with at least two tracks between pins. A rerun of
 the flow can therefore move them along their edge. The figures above hold for
-run6's layout and the databases built on it (run10 and its recovery).
+run6's layout and every database built since on its floorplan, run17's
+candidate among them.
 
 The abstract obstructs M1 to M9 from x = 2.16 um to 108.179 um over the full
 height, so the chip routes no signal across the block. The block's own signals
@@ -195,7 +204,8 @@ The block's grid runs from the cell rails up to straps on M8 and M9, and these
 straps are the ``VDD`` and ``VSS`` pins of the abstract. The straps are 1.6 um
 wide at a pitch of 21.6 um per rail. M9 runs north to south, with ``VDD`` at x
 = 8.56, 30.16, 51.76, 73.36 and 94.96 um and ``VSS`` at x = 5.36, 26.96, 48.56,
-70.16 and 91.76 um (left edges, run6's grid, which run10 keeps). M8 runs east to west, with 24 ``VDD`` and
+70.16 and 91.76 um (left edges, run6's grid, which every later database
+keeps; the same in run17's abstract). M8 runs east to west, with 24 ``VDD`` and
 25 ``VSS`` straps.
 
 The chip feeds the block from its bump array, each rail's bumps 54 um apart in
@@ -216,20 +226,25 @@ analysis:
      - 49.36 and 92.56
      - 54 to 486 in steps of 54 (9 a column)
 
-The specification's limit is a static drop of at most 3% per rail. Run6's and
-run10's sign-off measured 2.38% (16.6 mV) at 78.8 mW with these landings as ideal
-sources. Because the drops of the levels add, the chip's grid and bumps up to
-the landings may take at most the remaining 0.62% for the total to stay within
+The specification's limit is a static drop of at most 3% per rail. Run17's
+sign-off measured 2.34% (16.4 mV) on ``VSS`` and 1.75% (12.3 mV) on ``VDD``
+at 75.3 mW on the closed database, and 2.32% and 1.71% at 74.2 mW on the
+recovered one, with these landings as ideal sources (release 1.0, run13:
+2.38% at 78.8 mW). Because the drops of the levels add, the chip's grid and bumps up to
+the landings may take at most the remaining 0.66% for the total to stay within
 3%. The figure counts the SRAMs at their configured powers (see `Estimates`_).
 
 Clock
 -----
 
-``core_clk`` drives a single tree inside the block. Its sinks are the clock
-gates and the free registers, and the SRAMs are clocked through gates of their
-own. The table gives the register clock arrivals of the recovered database
-from the model sessions, with no driving cell on the clock port (run10
-recovery).
+``core_clk`` drives a designed tree inside the block: a trunk of ``BUFx16f``
+buffers from the pin down the logic column to eight regions, each with a
+local tree to its clock gates and free registers, and one late branch for
+each reference ingest (see *Die compare engine: specification*, section on
+scan, clock tree and supply feed). The SRAMs are clocked through gates of
+their own. The table gives the register clock arrivals of the recovered
+database from the model sessions, with no driving cell on the clock port
+(run17).
 
 .. list-table::
    :header-rows: 1
@@ -242,20 +257,23 @@ recovery).
      - Model's clock tree path, min / max, rising (ps)
    * - SS
      - 27,946
-     - 415.9
-     - 443.1
-     - 481.7
-     - 407.7 / 546.5
+     - 365.6
+     - 393.6
+     - 437.2
+     - 357.1 / 472.4
    * - FF
      - 27,946
-     - 262.9
-     - 279.7
-     - 308.8
-     - 258.3 / 331.6
+     - 235.3
+     - 252.0
+     - 280.8
+     - 230.7 / 287.3
 
-A register's arrival is the midpoint of its early and late latency. The final
-stage of run6, which drives the port with a ``BUFx2`` and loads both corners
-in one session, reports means of 453.1 ps at SS and 276.0 ps at FF.
+A register's arrival is the midpoint of its early and late latency. The
+final stage of the closed database, which drives the port with a ``BUFx2``
+and loads both corners in one session, reports means of 410.0 ps at SS and
+259.6 ps at FF (run17); release 1.0's recovered database read 443.1 ps and
+279.7 ps through its models (run10 recovery), so the chip's tree sees the
+block about 50 ps earlier at SS than in release 1.0.
 
 The port budgets count from the mean register clock arrival, not from the
 ``core_clk`` pin. An input must be stable from 0 ps to 356 ps after the edge at
@@ -263,13 +281,15 @@ the block's mean register, and an output is valid from 0 ps until 400 ps
 before the next such edge. The block's SDCs express this with
 ``-reference_pin`` on the register nearest the mean. In the chip, the block's
 ``core_clk`` pin should therefore lead the neighbouring registers' clock by
-the mean arrival, 443.1 ps at SS and 279.7 ps at FF in the recovered
-database, as a clock tree
+the mean arrival, 393.6 ps at SS and 252.0 ps at FF in the recovered
+database through its models (run17), as a clock tree
 sink with that insertion delay. Sign-off holds the registers on port paths
-to within 44.5 ps of the mean. In run10's sign-off the latest of them was
-37.8 ps after the mean at SS, 26.8 ps at TT and 21.7 ps at FF. Sixteen gates
-of the reference ingests take their clock through a short buffer chain, so
-that their registers capture the long input paths later within that window.
+to within 44.5 ps of the mean. In run17's sign-off of the recovered database
+the latest of them was 43.6 ps after the mean at SS, 34.2 ps at TT and
+28.8 ps at FF. The registers of both reference ingests take their clock on
+a late branch of the tree, so that they capture the long input paths later
+within that window; release 1.0 put buffer chains ahead of sixteen ingest
+gates instead.
 
 The models' arcs include the block's insertion delay, so the chip times them
 with a propagated clock that arrives at the ``core_clk`` pin. Note that with an
@@ -278,8 +298,7 @@ the models' clock tree path from the required time, the minimum for setup and
 the maximum for hold, so the budgets then count from those and not from the
 mean. ``make handoff-check`` times the block as a macro with a propagated
 clock and the budgets placed at the mean arrival. On the recovered database
-it read the following port slack, without on-chip variation (run10
-recovery):
+it read the following port slack, without on-chip variation (run17):
 
 .. list-table::
    :header-rows: 1
@@ -290,15 +309,15 @@ recovery):
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - +78.5 ps (``s_refb_tvalid``)
-     - +95.4 ps (``scan_in[13]``)
-     - +112.1 ps (``s_refb_tready``)
-     - +167.7 ps (``m_res_tuser[0]``)
+     - +78.6 ps (``rst_n``)
+     - +86.2 ps (``s_refa_tuser[0]``)
+     - +94.2 ps (``scan_out[14]``)
+     - +167.1 ps (``m_res_tdata[24]``)
    * - FF
-     - +162.0 ps (``s_refa_tuser[0]``)
-     - +46.4 ps (``s_refa_tdata[61]``)
-     - +268.7 ps (``scan_out[14]``)
-     - +83.6 ps (``m_res_tuser[0]``)
+     - +193.5 ps (``s_refb_tvalid``)
+     - +46.6 ps (``s_refa_tdata[19]``)
+     - +247.8 ps (``s_refb_tready``)
+     - +90.1 ps (``m_res_tdata[24]``)
 
 These figures judge nothing. The output hold figures use the latest
 clock-to-output delay (see `Views`_). Sign-off times the ports on the layout
@@ -311,10 +330,14 @@ Hold margin for flat timing
 
 Hold inside a block reads 4 to 6 ps worse in flat chip timing than in the
 block alone (*Design review*, row CR5). The block's ECO therefore repairs hold
-to 6 ps of margin at SS and FF, and leaves that margin for the chip's flat
-timing, while sign-off's bar stays at zero. Run10's sign-off read hold at
-+15.1 ps at SS, +9.9 ps at TT and +5.2 ps at FF, 0.8 ps short of the margin
-at FF. After the leakage recovery it read +27.4, +13.4 and +6.4 ps. For flat timing, read ``dce.v`` and
+to 10 ps of margin at SS and FF before its route, and the swap stage on
+the extracted wires keeps no swap that takes a cell's hold slack under
+6 ps at SS, TT or FF, or under its slack before, and warns where a corner
+ends under 6 ps. That margin is left for the chip's flat timing, while
+sign-off's bar stays at zero.
+Run17's sign-off read hold at +20.3 ps at SS, +15.6 ps at TT and +7.9 ps
+at FF on the closed database, and +19.3, +17.8 and +6.7 ps after the
+leakage recovery. For flat timing, read ``dce.v`` and
 ``dce.spef`` (with ``read_spef -path`` on the block's instance at each corner)
 under the chip's SDC.
 
@@ -332,7 +355,8 @@ Scan
 ----
 
 Every register is a scan flop, stitched after placement into 16 chains of
-1,746 or 1,747 flops (run6). A bit shifted in at ``scan_in[i]`` comes out of
+1,746 or 1,747 flops, cut again by clock leaf after the clock tree
+(run17). A bit shifted in at ``scan_in[i]`` comes out of
 ``scan_out[i]`` after as many edges as the chain has flops, inverted when that
 count is odd, because the kit's scan flop has only an inverted output. Shift
 runs at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of
@@ -357,8 +381,9 @@ The following figures rest on estimates:
 - Power and static IR count each 256x256 SRAM at a configured 6 mW and the
   64x256 at 2 mW, not at a characterised figure.
 - Any leakage figure that includes the SRAMs is an estimate. At TT the
-  recovered database's standard cells leak 28.8 uW, and with the SRAMs'
-  typical-view figure the block leaks about 544 uW (run10 recovery).
+  recovered database's standard cells leak 24.4 uW (102.1 uW before the
+  recovery), and with the SRAMs' typical-view figure the block leaks about
+  540 uW (run17).
 
 Checks
 ------
@@ -371,16 +396,16 @@ LEF and the model, the pin edges, the ``VDD`` and ``VSS`` pins on M8 and M9,
 the arcs of every pin, and that ``check_setup`` finds no unconstrained
 endpoint. Yosys then links the netlist against the kit's Liberty at SS and
 compares its cells by threshold voltage with the database's count. On the
-recovered database every step passed, and the netlist held 2,968 LVT,
-121,870 RVT and 216 SLVT cells and four SRAMs, as the database does (run10
-recovery). On run6's final database the same steps took about 30 s
+recovered database every step passed, and the netlist held 2,031 LVT,
+115,199 RVT and 176 SLVT cells and four SRAMs, as the database does
+(run17). On run6's final database the same steps took about 30 s
 (1.5 GiB, most of it Yosys).
 
 ``make handoff-check-fails`` runs the same checks on three broken copies (the
 LEF without the pin ``m_res_tvalid``, the SS model with ``s_test_tvalid``
 renamed, and the netlist with one buffer's input pin misnamed) and must see
-each fail on its fault. It did on run6's final database and on the recovered
-database.
+each fail on its fault. It did on run6's final database and on release
+1.0's recovered database; it was not run on run17's candidate.
 
 Not checked here: the GDS against the LEF (sign-off's DRC and LVS judge the
 GDS), the models' arcs against flat timing of the netlist with SPEF, and the

@@ -115,118 +115,104 @@ been made: d1280dc, from run4's gate-level runs.
 
 Release 1.1 replaces 1.0's builder-made clock tree with a designed one (see
 the specification's section on scan, clock tree and supply feed) and keeps
-the RTL, outline, pins, SRAM places and limits. It is **not released**: no
-1.1 database has been signed off, and the release run from a fresh clone has
-not been made.
+the RTL, outline, pins, SRAM places and limits. It is **not released**: the
+release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--record`) has
+not been made, and nothing of 1.1 is signed off until it has.
 
-The newest figures come from run16
-([runs/run16-eco-route.rst](runs/run16-eco-route.rst)), trial t16: the tree
-stage of commit 781f454 with hold by flavour, routed, and the ECO, its route
-in a session of its own, the swap stage and the final stage of 3d2d902, all
-on 8 threads. Its route is clean (0 router violations after the ECO's full
-route). The figures are those of its final extraction, against the baseline
-(release 1.0's flow rebuilt from 5dc39e5 and closed, run14), each measured
-with the project's own scripts (`make clock-levels`, `make power-groups`):
+The newest figures come from run17
+([runs/run17-first-pass.rst](runs/run17-first-pass.rst)), on the candidate
+build h-r1b. Its stages were built from the sources of commit 47341ac: the
+tree stage (triple-width M6 trunk, 0c852c6), the routes and the ECO, the
+swap stage with its enable gate step, and the final stage. `make signoff`
+on it, as a trial without `--record`, passed every check of both
+configurations but `record`, which still holds release 1.0's area and power;
+the closed database's `routing` check was killed for memory in that run and
+passed when run again alone, and the Makefile now runs the two sign-off
+runs one after the other (5ce5308). The own checks passed (5 of 5), and the
+recovery's targets, the hand-off views and their check (3 of 3). Against the
+baseline (release 1.0's flow rebuilt from 5dc39e5 and closed, run14), each
+figure measured with the project's own scripts (`make clock-levels`, `make
+power-groups`) or read from the sign-off run's report:
 
-| Figure | Target | Baseline (run14) | 1.1, t16 (run16) | State |
+| Figure | Target | Baseline (run14) | 1.1 candidate h-r1b (run17) | State |
 |---|---|---|---|---|
-| Clock network power X, TT, workload | at most 8.843 mW (-25%) | 11.791 mW | 8.720 mW (-26.0%) | met |
-| Standard-cell power, TT, workload | at most 43.999 mW (-0.25 X - 0.5 H) | 47.128 mW | 43.682 mW | met |
-| Hold and delay cells | at most 4,911 (half) | 9,823 | 2,676 (2,384 tree stage and 292 ECO, both at 10 ps) | met |
-| Placed cells | fewer | 125,058 | 117,422 | met |
-| Mean insertion at SS | at most 375 ps (goal 350) | 454.8 ps | 409.8 ps | missed in three attempts, listed |
-| Skew at SS outside the late branches | at most 45 ps | 65.7 ps (all registers) | 50.0 ps (73.3 ps over all) | missed in three attempts (t12, t14, t15), listed |
-| Port registers against the mean | within 44.5 ps (5% of the period, 44.45 ps) at SS, TT, FF | -24.4 to +36.3 ps at SS | -20.2 to +44.5 (SS), -15.4 to +35.4 (TT), -12.5 to +30.1 ps (FF) | not met at SS (sign-off: 44.537 ps, 2 registers), open |
-| Setup at SS, func | at least +10 ps | +3.9 ps | +8.6 ps (`rst_n` into ingest A's late gates); +4.1 ps with bbb996d's gate swap for the port window | not met, open |
-| Hold at SS / TT / FF | at least +6 ps | +15.7 / - / +5.9 ps | +19.8 / +14.8 / +6.8 ps | met |
-| Routing | no violation | 0 | 0 | met |
-| Sign-off of the closed database | `SIGNOFF PASS` | pass (run13) | `SIGNOFF FAIL`: drc (M6.W.3, 8), clocks (port window), electrical (one pin 0.013 ps over), record | open |
+| Clock network power X, TT, workload | at most 8.843 mW (-25%) | 11.791 mW | 8.724 mW (-26.0%) | met |
+| Standard-cell power, TT, workload | at most 43.999 mW (-0.25 X - 0.5 H) | 47.128 mW | 43.685 mW | met |
+| Hold and delay cells | at most 4,911 (half) | 9,823 | 2,664 (2,384 tree stage and 280 ECO, both at 10 ps) | met |
+| Placed cells | fewer | 125,058 | 117,406 | met |
+| Mean insertion at SS | at most 375 ps (goal 350) | 454.8 ps | 410.0 ps | missed in three attempts, listed |
+| Skew at SS outside the late branches | at most 45 ps | 65.7 ps (all registers) | 48.9 ps (71.5 ps over all) | missed in three attempts (t12, t14, t15), listed |
+| Port registers against the mean | within 44.5 ps (5% of the period, 44.45 ps) at SS, TT, FF | -24.4 to +36.3 ps at SS | -20.5 to +43.5 (SS), -15.7 to +34.2 (TT), -12.7 to +28.7 ps (FF); sign-off 43.52 ps at SS | met |
+| Setup at SS, func | at least +10 ps | +3.9 ps | +8.8 ps (sign-off; `rst_n` into ingest A's late gates) | missed in three attempts, listed |
+| Hold at SS / TT / FF | at least +6 ps | +15.7 / - / +5.9 ps | +20.3 / +15.6 / +7.9 ps (sign-off) | met |
+| Leakage at TT, standard cells | recovered | 125.8 to 30.1 uW (1.0, run13) | 102.1 to 24.4 uW | done |
+| RVT / SLVT after recovery | at least 35% / at most 25% | 97.6% / 0.3% (1.0) | 98.1% / 0.1% | met |
+| Routing | no violation | 0 | 0 (router, both routes); 0 deck violations | met |
+| Sign-off, closed and recovered | `SIGNOFF PASS` | pass (run13) | every check but `record` passed in both (trial, not the release run) | open until the release run |
 
-The routed picture of t16 (run16), drawn from its final GDS with the clock
-trunk's and the late branches' nets in red from its DEF, is
-[runs/run16-routed.png](runs/run16-routed.png); t14's (run15) is
-[runs/run15-routed.png](runs/run15-routed.png).
+The recovered database (run17, `dce_vt`): setup +5.0, +98.1 and +143.6 ps
+and hold +19.3, +17.8 and +6.7 ps at SS, TT and FF; port registers at most
+43.60 ps from the mean at SS; `frozen` 24 of 24 items unchanged; IR drop
+2.32% on VSS.
+
+The routed picture of the candidate, drawn from its final GDS with the
+clock trunk's, the regions' and the late branches' nets in red from its
+DEF, is [runs/run17-routed.png](runs/run17-routed.png).
 
 What stands, and what is open:
 
-- The tree: a trunk of `BUFx16f` buffers on double-width M7 from the pin
-  to eight regions, local trees by the tree builder, gates moved to the
-  leaf level where the builder hung them higher, pads ahead of early gates,
-  and a late branch for each reference ingest tuned on its latest port
-  register, which replaced 1.0's ECO buffer chains ahead of ingest gates.
+- The tree: a trunk of `BUFx16f` buffers on double-width M7 and
+  triple-width M6 (rule M6.W.3) from the pin to eight regions, local trees
+  by the tree builder, gates moved to the leaf level where the builder hung
+  them higher, pads ahead of early gates, and a late branch for each
+  reference ingest tuned on its latest port register, which replaced 1.0's
+  ECO buffer chains ahead of ingest gates.
 - Hold and delay cells: the kit's delay cells (`HB4xp67`) instead of
-  `BUFx2` (t14: 4,937 cells), and since 781f454 hold by flavour ahead of
-  them, in the tree stage, the ECO and the swap stage: a cell of the hold
-  path one flavour slower where its setup slack allows it. Most of the tree
-  stage's misses were short of the 10 ps margin by a few picoseconds; t16's
-  tree stage made 5,251 swaps and inserted 2,384 delay cells.
-- The ECO routes its edits in a stage of its own (`eco_route`, 63d81b3), in
-  a session that holds no timing, with fill placed first, and by default
-  from the guides with every signal wire removed: it converged to 0
-  violations on t14 (46 minutes) and t16 (38 minutes). The incremental route
-  (`ECO_ROUTE=incremental`) stopped twice with DRT-1231 on
-  `u_compare.u_row_fetch_b.prefetch_even[67]_reg/D`, a pin that the ECO did
-  not touch, and its full route in a new session then converged; the
-  cause of the stop is not known.
-- Mean insertion: three tree changes aimed at it and missed it, the trunk
-  of buffers (t10 to t14: 410 to 419 ps at global route), an inverter
-  trunk (t13: 10.7 ps slower, since each inverter's input loads the far
-  end of a long wire) and the skew fixes. The trunk brings the clock to the
-  region heads at about 205 ps at SS on its own, and the regions are slowed
-  to the slowest one. It stays listed with its best figure.
-- Skew outside the late branches: 47.3 ps at global route in t14, 50.0 ps
-  on t16's extraction. Its tails sit on single leaves whose routed wires
-  read differently from the tree stage's estimate. Tuning the pads again on
-  the global route (t15) made it worse (53.8 ps) and was dropped.
-- Setup at SS: the swap stage aims at 12 ps since 781f454 and brought t16
-  from -0.1 to +8.6 ps; four endpoints stay under 12 ps with no cell left
-  to swap, all on `rst_n`'s path to the enables of ingest A's late gates,
-  whose cells are already SLVT and whose gates keep their flavour as clock
-  network cells.
-- Port registers: the late branch of ingest A reads +44.5 ps at SS on t16's
-  extraction, 0.09 ps beyond the window of 44.45 ps by sign-off's reading;
-  the tree stage tunes it to 39 ps on estimated wires, and the route moved
-  it.
-- Sign-off of t16 (`signoff run signoff/dce.toml`): 25 checks passed (lvs,
-  equiv, routing, ir, gatesim and mutants among them) and four failed.
-  electrical: one pin 0.013 ps over its 320 ps slew limit behind a 122 um
-  wire; the swap stage now gives such a driver a faster flavour (f1a4bec),
-  which on t16 left no pin over. clocks: two registers of ingest A's late
-  branch 0.09 ps outside the port window; the swap stage now moves such a
-  register's gate one flavour faster (bbb996d), which on t16 brought the
-  latest port register to +44.1 ps and cost setup, +8.6 to +4.1 ps at SS.
-  drc: eight M6.W.3 markers, taken to be the trunk's double-width M6
-  wires; the trunk is now triple width on M6 (0c852c6), routed clean but
-  not yet checked.
-  record: 1.0's recorded figures, which a release run records anew.
-- `signoff/pending` lists release 1.1's open targets under the project's
-  own keys (`release-1.1:...`): mean insertion and skew, each missed in
-  three attempts, and setup at SS, still open. No sign-off check is listed
-  there.
-- Still to do for 1.1: a build of 0c852c6 from the scan stage and its
-  sign-off; room for the route in the late branches' tuning (39 ps on
-  estimated wires became 43.4 and 44.5 ps routed); setup at SS; the
-  recovery's sign-off and the hand-off views of the new database;
-  doc/integration.rst; and the release run.
-- Tree-stage repeat: two builds of 781f454's tree stage from the same scan
-  database wrote the same log and DEF but databases whose SHA-1 differ (two
-  pairs of net ids swapped, from a sort of net handles). 23128fc sorts by
-  name. Two builds of 0c852c6 then agreed in every instance and net id,
-  connection, place and routing rule and in their DEF, but their files
-  still differ in 29 bytes whose contents were not identified, so the
-  stage does not repeat by SHA-1 (run16). Open.
-- 0c852c6's tree stage (trunk triple width on M6) reached global route with
-  overflow 0 and t16's figures within 1.1 ps, and its detailed route 0
-  violations in 7 passes; the ECO, the final stage and the DRC were not run
-  on it.
+  `BUFx2`, and hold by flavour ahead of them, in the tree stage, the ECO
+  and the swap stage: a cell of the hold path one flavour slower where its
+  setup slack allows it.
+- The ECO routes its edits in a stage of its own (`eco_route`), in a
+  session that holds no timing, with fill placed first, and by default from
+  the guides with every signal wire removed; it has converged to 0
+  violations on every build since (t14, t16, h-r1, t17: 38 to 46 minutes).
+  The incremental route (`ECO_ROUTE=incremental`) stopped twice with
+  DRT-1231 on a pin that the ECO did not touch; the cause is not known.
+- Setup at SS, +8.8 ps against +10: the swap stage aims at 12 ps and moves
+  path cells one flavour faster, and since 47341ac also moves a gate whose
+  enable is under that margin (4 of 6 gates on the candidate, +1.0 ps).
+  The worst paths are input paths into the late branches: `rst_n` to
+  ingest A's gate enables and `s_refb_tvalid` to ingest B's window
+  registers, whose cells are SLVT already. The ECO's full reroute takes 16
+  to 32 ps from its own estimate. Trial t17 (fa2462f: the late branches'
+  gates in LVT, the late target 2 ps lower) removed the gate enables from
+  the worst list but left ingest B's branch 5 ps earlier and setup at
+  +2.9 ps, and was reverted (47341ac). Listed as missed in three attempts.
+- Port registers: the tree stage tunes each late branch to 39 ps after the
+  mean on estimated wires; the route moved the latest port register 4.4 to
+  5.5 ps further (t14, t16, h-r1), so the candidate's 43.52 ps passes the
+  44.45 ps window by 0.93 ps, while t16's 44.54 ps failed it. The swap
+  stage moves a late register's gate one flavour faster past 44.2 ps, at a
+  setup cost. A finer tuning of the late branches is not yet built.
+- Mean insertion and skew: three tree changes aimed at each and missed
+  them; they stay listed in `signoff/pending` with their best figures.
+- Tree-stage repeat: two builds of 0c852c6's tree stage from the same scan
+  database agreed in every instance and net id, connection, place and
+  routing rule and in their DEF, but their files still differ in 29 bytes
+  whose contents were not identified, so the stage does not repeat by
+  SHA-1 (run16). Open.
+- `doc/integration.rst` gives the candidate's views' figures (run17); the
+  release run will give the release's.
+- `signoff/pending` lists release 1.1's missed targets under the project's
+  own keys (`release-1.1:...`): mean insertion, skew and setup at SS. No
+  sign-off check is listed there.
 
-Closed for 1.1 so far: the stage stamp race (6734aaa), a clean route of
-the ECO's edits (63d81b3, 3d2d902), and, measured on trial t16 (run16, not
-signed off), the targets for clock network power, standard-cell power, hold
-and delay cells, placed cells and hold. Open: setup at SS, the port window
-and the trunk's M6 width in sign-off, the recovery and views, the tree
-stage's repeat, and the release run; mean insertion and skew are listed as
-missed. The table in the release 1.0 section holds release 1.0's figures.
+Closed for 1.1 so far: the stage stamp race (6734aaa), a clean route of the
+ECO's edits, the M6.W.3 width of the trunk, the port window, and, measured
+on the candidate (run17, a trial, not the release run), the targets for
+clock network power, standard-cell power, hold and delay cells, placed
+cells, hold, and the recovery's Vt shares. Open: the release run. Missed and
+listed: mean insertion, skew outside the late branches and setup at SS. The
+table in the release 1.0 section holds release 1.0's figures.
 
 ## Tools
 
@@ -262,10 +248,12 @@ branches side by side: the whole sign-off of the closed database
 checks on it (the floorplan check on the final database, the
 threshold-voltage mix of every stage, the scan shift through all 16 chains
 with its `scan_en` protocol, the four-state reset run and the latency
-register count); and the leakage recovery ECO, followed by the sign-off of
-the recovered database (`signoff run signoff/dce_vt.toml`) beside its RVT and
-SLVT targets, the hand-off views and their check. Every branch runs to its
-end, and the target fails if any step failed; the logs go to `build/logs/`.
+register count); and the leakage recovery ECO with its RVT and SLVT targets,
+the hand-off views and their check. Once the first sign-off run has ended,
+it signs off the recovered database (`signoff run signoff/dce_vt.toml`):
+two sign-off runs side by side need more memory than the machine's 47 GiB
+at this size (run17). Every branch runs to its end, and the target fails if
+any step failed; the logs go to `build/logs/`.
 `make signoff SIGNOFF_FLAGS=--record` also writes both runs' figures to
 `runs/signoff.csv`. Each stage's wall time and peak memory goes to
 `build/flow/usage.txt`.
@@ -280,7 +268,12 @@ machine needs swap. A whole run without a router stop comes to about
 63d81b3 the ECO's edits take 2 to 3 minutes (4.4 GiB) and their route
 (`eco_route`) a whole detailed route of its own, 38 to 46 minutes at
 44 GiB on run16's machine, where the routing stage took 47 minutes
-([runs/run16-eco-route.rst](runs/run16-eco-route.rst)).
+([runs/run16-eco-route.rst](runs/run16-eco-route.rst)). On run17's machine
+the tree stage took 13 to 15 minutes, global route 7 to 9, detailed route
+38 to 40 and the ECO's route 42 to 46, and after the final stage the
+closed database's sign-off run reached its last check in 28 minutes and
+the recovered one's in 33; run one after the other, they add about an hour
+([runs/run17-first-pass.rst](runs/run17-first-pass.rst)).
 
 Other targets: `make sim` (the twelve testbench runs at four lanes),
 `make sim-lanes3` (the same at three lanes, outside sign-off; 2.91 pixels a
