@@ -404,8 +404,8 @@ recovered database every step passed, and the netlist held 2,031 LVT,
 ``make handoff-check-fails`` runs the same checks on three broken copies (the
 LEF without the pin ``m_res_tvalid``, the SS model with ``s_test_tvalid``
 renamed, and the netlist with one buffer's input pin misnamed) and must see
-each fail on its fault. It did on run6's final database and on release
-1.0's recovered database; it was not run on run17's candidate.
+each fail on its fault. It did on run6's final database, on release 1.0's
+recovered database and on run17's candidate.
 
 Not checked here: the GDS against the LEF (sign-off's DRC and LVS judge the
 GDS), the models' arcs against flat timing of the netlist with SPEF, and the
