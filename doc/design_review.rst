@@ -380,7 +380,11 @@ and arithmetic before the work started. These are the faults it showed.
        B's input paths at +3.6 ps at SS. Run16, t16 signed off as a
        trial: the clocks check failed, ingest A's latest port registers
        0.09 ps outside the 44.45 ps window at SS (+43.4 ps on t14's clean
-       route). Not met; the tuning leaves too little room for the route.
+       route). Run17, candidate h-r1b (0c852c6's tree): sign-off's clocks
+       check passed at 43.52 ps at SS (43.60 ps recovered), 0.93 ps inside
+       the window. Met on the candidate, with little room: the route moved
+       the latest port register 4.4 to 5.5 ps past the tree stage's
+       estimate in four builds.
    * - RR2
      - Hold repaired to 6 ps before the reroute read +4.9 ps at FF after
        it, since the reroute and extraction took 1.1 ps back.
@@ -390,7 +394,9 @@ and arithmetic before the work started. These are the faults it showed.
        warns under 6 ps.
      - Run16, t16: +10.0 ps at FF before the ECO's route, +6.8 ps at FF
        (+14.8 at TT, +19.8 at SS) on the final extraction; t14 on its
-       clean route +7.1 ps at FF. Met on both.
+       clean route +7.1 ps at FF. Met on both. Run17, the candidate's
+       sign-off: +20.3, +15.6 and +7.9 ps at SS, TT and FF (+19.3, +17.8
+       and +6.7 ps recovered). Met.
    * - RR3
      - A 10% cut of standard-cell power does not follow from the levers:
        on estimates the clock network is about 9.5 mW and hold cells about
@@ -400,10 +406,10 @@ and arithmetic before the work started. These are the faults it showed.
        and the gate size is chosen from measured power.
      - Run14 (baseline: standard cells 47.128 mW, X 11.791 mW, 9,823 hold
        and delay cells), run15 (t14 routed: 43.881 mW, X 8.721 mW, 5,028
-       cells) and run16 (t16: 43.682 mW, X 8.720 mW, 2,676 cells), all
-       with ``make power-groups`` unchanged. The gate size was
-       not chosen again; every gate stays an ``ICGx4`` of up to 16
-       registers.
+       cells), run16 (t16: 43.682 mW, X 8.720 mW, 2,676 cells) and run17
+       (the candidate: 43.685 mW, X 8.724 mW, 2,664 cells), all with
+       ``make power-groups`` unchanged. The gate size was not chosen again;
+       every gate stays an ``ICGx4`` of up to 16 registers.
    * - RR4
      - The baseline, the trials and a clean ``make signoff`` do not fit one
        run of six hours, and a rebuilt 1.0 is not the released database
@@ -415,7 +421,10 @@ and arithmetic before the work started. These are the faults it showed.
        builds of the new tree stage at 8 threads (t10, t10b) gave the same
        database. Run16: two builds of 781f454's tree stage gave the same
        log and DEF but not the same database (two pairs of net ids); the
-       cause is fixed in 23128fc, whose repeat is not yet run.
+       cause is fixed in 23128fc. Two builds of 0c852c6's tree stage then
+       agreed in every id, connection, place and rule and in their DEF, but
+       their files differ in 29 bytes not identified (run16). Not met by
+       SHA-1.
    * - RR5
      - Regions of 105 um give five rows, which a balanced binary tree
        cannot feed, and 350 ps of insertion holds only with a wide trunk.
@@ -427,4 +436,5 @@ and arithmetic before the work started. These are the faults it showed.
        heads at about 205 ps; the target of 375 ps was missed. Run16, t16:
        409.8 ps. Sign-off of t16 failed drc on M6.W.3 (an M6 width may not
        be an even multiple of its minimum); since 0c852c6 the trunk is
-       three times the minimum width on M6, not yet built.
+       three times the minimum width on M6. Run17, the candidate: drc
+       passed with no marker, and mean insertion 410.0 ps at SS.
