@@ -294,10 +294,12 @@ handoff-check` reads each of them as the chip will
 ([doc/integration.rst](doc/integration.rst)).
 
 CI runs `bash .ci/run`, which installs pytest, checks that the tools are
-present and runs `make ci`. It passed (5 of 5 steps) on commit 0c852c6 in a
-fresh clone with an empty HOME, in under 25 minutes on run16's machine beside other runs; the
-clone had no locked copy beside it, so its `lock` item read not
-applicable there. Later commits had not run in CI when this was written.
+present and runs `make ci`. It passed (5 of 5 steps) on commit 5ce5308 in a
+fresh clone with an empty HOME, in about 10 minutes on run17's machine; the
+clone had no locked copy beside it, so its `lock` item read not applicable
+there. The commits after 5ce5308 change documents, the run records and
+`signoff/pending`, with which `signoff run signoff/dce.toml --only lock`
+passed beside the locked copy; CI has not run on them.
 
 ## Open items and known weaknesses
 
