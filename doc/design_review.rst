@@ -423,8 +423,10 @@ and arithmetic before the work started. These are the faults it showed.
        log and DEF but not the same database (two pairs of net ids); the
        cause is fixed in 23128fc. Two builds of 0c852c6's tree stage then
        agreed in every id, connection, place and rule and in their DEF, but
-       their files differ in 29 bytes not identified (run16). Not met by
-       SHA-1.
+       their files differ in 29 bytes not identified (run16). Run17: a
+       third build of the same sources from the same scan database gave
+       the SHA-1 of h-r1's tree stage. Met on that pair; run16's
+       difference is not explained.
    * - RR5
      - Regions of 105 um give five rows, which a balanced binary tree
        cannot feed, and 350 ps of insertion holds only with a wide trunk.

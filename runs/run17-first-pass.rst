@@ -279,3 +279,19 @@ and the logs: recovery stage 440 s, hand-off views 9 to 74 s a step
 (``build/handoff-work/usage.txt``); the closed database's sign-off run
 reached its last check at 1,708 s and the recovered one's at 1,996 s, side
 by side; the routing check alone took 658 s.
+
+Tree-stage repeat
+-----------------
+
+The tree stage of 47341ac (whose tree stage sources equal 0c852c6's) was
+built again from h-r1's scan database into a folder of its own (rep2),
+on 8 threads, beside CI's run (881 s, 4.8 GiB). Its database has the same
+SHA-1 as h-r1's tree stage, built in run16::
+
+    1a60832b947d483d5d50569d64e1426a4f609fe6  rep2/cts/dce.odb
+    1a60832b947d483d5d50569d64e1426a4f609fe6  h-r1/cts/dce.odb
+
+``cmp`` found no differing byte, and the logs and ``report.txt`` differ only
+in their run times. In run16 two builds of 0c852c6's tree stage differed in
+29 bytes of the database; which of the two was h-r1's, and what the 29
+bytes held, was not recorded, so that difference stays unexplained.

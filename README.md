@@ -195,11 +195,11 @@ What stands, and what is open:
   setup cost. A finer tuning of the late branches is not yet built.
 - Mean insertion and skew: three tree changes aimed at each and missed
   them; they stay listed in `signoff/pending` with their best figures.
-- Tree-stage repeat: two builds of 0c852c6's tree stage from the same scan
-  database agreed in every instance and net id, connection, place and
-  routing rule and in their DEF, but their files still differ in 29 bytes
-  whose contents were not identified, so the stage does not repeat by
-  SHA-1 (run16). Open.
+- Tree-stage repeat: a build of the tree stage in run17 from h-r1's scan
+  database gave a database of the same SHA-1 as h-r1's own (built in
+  run16), and logs equal but for their run times. In run16 two builds of
+  the same sources had differed in 29 bytes, which were not identified;
+  that difference is not explained.
 - `doc/integration.rst` gives the candidate's views' figures (run17); the
   release run will give the release's.
 - `signoff/pending` lists release 1.1's missed targets under the project's
@@ -210,7 +210,8 @@ Closed for 1.1 so far: the stage stamp race (6734aaa), a clean route of the
 ECO's edits, the M6.W.3 width of the trunk, the port window, and, measured
 on the candidate (run17, a trial, not the release run), the targets for
 clock network power, standard-cell power, hold and delay cells, placed
-cells, hold, and the recovery's Vt shares. Open: the release run. Missed and
+cells, hold, the recovery's Vt shares, and one repeat of the tree stage by
+SHA-1. Open: the release run. Missed and
 listed: mean insertion, skew outside the late branches and setup at SS. The
 table in the release 1.0 section holds release 1.0's figures.
 
