@@ -349,26 +349,28 @@ passed beside the locked copy; CI has not run on them.
   63d81b3 the ECO's edits are routed in a stage of their own (`eco_route`),
   in a session without timing, fill first, and since 3d2d902 from the
   guides with every signal wire removed by default: that route converged to
-  0 violations on t14 and t16 (run16), where run15's fallback, run inside
-  the stopped session, stalled at 214.
+  0 violations on t14 and t16 (run16) and on h-r1 and t17 (run17), where
+  run15's fallback, run inside the stopped session, stalled at 214.
 - The flow does not repeat bit for bit: up to the scan stage every fresh
   build had the same databases (SHA-1), but the clock tree stage's mirroring
   step (`optimize_mirroring`) gave three different results in three builds
   of the same database, and the builds part from there (run12: global route's
   setup estimate at SS -8.7 ps against run11's -25.6 ps). The new tree stage
   (10f637d) has no such step, and two builds of it at 8 threads gave the
-  same database (run14, trials t10 and t10b).
+  same database (run14, trials t10 and t10b; run17, 0c852c6's tree stage,
+  after a pair in run16 that differed in 29 unexplained bytes).
 - Hold at FF is +4.9 ps in the closed database of the release, short of
   the 6 ps margin that the ECO repairs to before its reroute, so the chip's
   flat timing has less than the planned room at FF (design review, CR5). The
   recovered database, which is the one handed off, reads +6.9 ps at FF.
   Since 781f454 the ECO repairs hold to 10 ps and the swap stage to 7 ps at
   SS, TT and FF by flavour swaps; t16 read +10.0 ps at FF before the ECO's
-  route and +6.8 ps on the final extraction (run16).
-- The figures in [doc/integration.rst](doc/integration.rst) come from run10's
-  recovered database and its views, not from the release's; the release's
-  views were built and read by their check in run13, but the document's
-  figures were not measured again on them.
+  route and +6.8 ps on the final extraction (run16), and release 1.1's
+  candidate +7.9 ps in sign-off (+6.7 ps recovered, run17).
+- The figures in [doc/integration.rst](doc/integration.rst) come from
+  release 1.1's candidate (run17) and its views, not from a release run;
+  release 1.0's views were built and read by their check in run13, but the
+  document's figures were not measured on them.
 - In release 1.0, sixteen clock gates of the reference ingests take their
   clock through a buffer chain that the ECO adds, so that their registers capture input paths
   later. Their registers stand up to 38.5 ps after the mean at SS in the
