@@ -295,3 +295,37 @@ SHA-1 as h-r1's tree stage, built in run16::
 in their run times. In run16 two builds of 0c852c6's tree stage differed in
 29 bytes of the database; which of the two was h-r1's, and what the 29
 bytes held, was not recorded, so that difference stays unexplained.
+
+A finer late tuning (t18, uncommitted, to global route)
+-------------------------------------------------------
+
+t18 is fa2462f's tree stage (LVT late gates) with the late target at
+38.5 ps and its limit at 38.9 ps (5.5 ps under the window, the largest
+route shift seen), and the late branches' tuning going on through the head
+cells until it is within 1 ps of the target, where every other tuning stops
+at 3 ps. Built from h-r1's scan database (tree stage 740 s and 4.8 GiB,
+global route 418 s and 5.7 GiB), with the patch kept outside the
+repository; not committed::
+
+    clock_late_0_1 takes HB1xp67_ASAP7_75t_L, -7.8 ps from the target at SS
+    clkbuf_0_clock_late_0_1_net takes BUFx8_ASAP7_75t_L, -7.0 ps from the target at SS
+    clock_late_0_0 takes BUFx16f_ASAP7_75t_L, -4.6 ps from the target at SS
+    clock_late_1_1 takes BUFx2_ASAP7_75t_L, -3.2 ps from the target at SS
+    clkbuf_0_clock_late_1_1_net takes BUFx8_ASAP7_75t_L, +0.0 ps from the target at SS
+
+Ingest B's branch reached its target (latest port register +38.3 ps on
+estimated wires, t17 +35.1, h-r1 +40.0); ingest A's stayed at +33.7 ps, as
+in t17: with its gates 13 ps faster, no cell of the tuning list on its
+three head cells made up the difference within the limit. Global route::
+
+                          h-r1     t17     t18
+    setup SS (ps)         +5.3     +4.0    +4.3
+    hold FF (ps)         -10.8    -11.8   -11.8
+    overflow                 0        0       0
+    skew SS               67.7     61.5    63.6
+    port late SS         +40.4    +33.2   +36.0
+
+The worst paths at global route are the solver's entry gate enables from
+``u_control.run_reg`` (+4.3 to +5.1 ps) and ``s_refa_tuser[2]`` (+5.7 ps);
+in h-r1 and t17 the route and the ECO changed the order, so global route
+does not decide between them. t18 was not routed.

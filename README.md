@@ -192,7 +192,9 @@ What stands, and what is open:
   5.5 ps further (t14, t16, h-r1), so the candidate's 43.52 ps passes the
   44.45 ps window by 0.93 ps, while t16's 44.54 ps failed it. The swap
   stage moves a late register's gate one flavour faster past 44.2 ps, at a
-  setup cost. A finer tuning of the late branches is not yet built.
+  setup cost. A finer tuning of the late branches with LVT gates (t18,
+  uncommitted) reached ingest B's target but not ingest A's, and read
+  +4.3 ps at global route against h-r1's +5.3; it was not routed (run17).
 - Mean insertion and skew: three tree changes aimed at each and missed
   them; they stay listed in `signoff/pending` with their best figures.
 - Tree-stage repeat: a build of the tree stage in run17 from h-r1's scan
