@@ -237,15 +237,20 @@ fillers.
      - 54,760
      - `run16-eco-route.rst <run16-eco-route.rst>`_
    * - run17
-     - 0c852c6 with cfe6c03's flow (h-r1); fa2462f (t17)
-     - h-r1: final stage and ``signoff run signoff/dce.toml``, every check
-       passed but record (1.0's recorded area and power); t17: global route
-     - +7.6 (h-r1, sign-off); +4.0 (t17, global route)
-     - 0 (h-r1, sign-off)
-     - +20.1 / +7.9 (h-r1, sign-off; TT +15.6)
-     - 0 (h-r1 and t17, global route)
-     - 0 (h-r1, sign-off's deck and the ECO's route)
-     - 117,406 (h-r1, final)
+     - 0c852c6 with cfe6c03's flow (h-r1); 47341ac's swap and final stages
+       on h-r1 (h-r1b, the candidate); fa2462f (t17); t18 uncommitted
+     - h-r1b: ``make signoff`` as a trial, every check of both
+       configurations passed but record (routing run again alone after a
+       memory kill), own checks 5 of 5, views and their check 3 of 3;
+       h-r1: ``signoff/dce.toml`` the same; t17: final stage; t18: global
+       route
+     - +8.8 (h-r1b, sign-off); +7.6 (h-r1, sign-off); +2.9 (t17, final);
+       +4.3 (t18, global route)
+     - 0 (h-r1b, sign-off)
+     - +20.3 / +7.9 (h-r1b, sign-off; TT +15.6); +20.0 / +7.1 (t17, final)
+     - 0 (h-r1, t17 and t18, global route)
+     - 0 (h-r1b, sign-off's deck; h-r1 and t17, the ECO's route)
+     - 117,406 (h-r1b, final)
      - 54,760
      - `run17-first-pass.rst <run17-first-pass.rst>`_
 
