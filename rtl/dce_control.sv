@@ -101,6 +101,11 @@ module dce_control #(
   logic next_bank;
   logic [1:0] free;
   logic start_later;
+  logic [15:0] start_base;
+  logic start_clash;
+  logic [15:0] clash_from_a;
+  logic [15:0] clash_from_b;
+  logic [15:0] after_end;
   logic [15:0] base_taken;
   logic start_window;
 
@@ -383,9 +388,29 @@ module dce_control #(
   // The comparison is a cycle older than the operands that it selects. This
   // is safe because the period line only steps by one and the frame end only
   // changes while no frame can start.
+  //
+  // A base that falls in the previous frame's output, with base + 4 beyond
+  // the room that its last output lines hold for a reference, moves to the
+  // period after its last output line. Otherwise the first moment pair, which
+  // reads up to line max(2, -dy) = 4 of a reference, would wait in a period
+  // whose own output line holds that room, and neither could move. The bound
+  // takes 4 for every offset, so that the base does not depend on a
+  // configuration beat taken just before the frame start. The limits are
+  // formed from the previous frame's descriptor a few cycles earlier, which is
+  // safe for the same reason as the room below.
+  assign start_base = start_later ? frame_end : period_line;
+  assign start_clash = frame[~slot_t].valid & ($signed(start_base - live_end[~slot_t]) <= 0)
+                     & (($signed(start_base - clash_from_a) > 0) | ($signed(start_base - clash_from_b) > 0));
+
+  always_ff @(posedge gated_clk) begin
+    clash_from_a <= clamped_room_a[~slot_t] - 16'd4;
+    clash_from_b <= clamped_room_b[~slot_t] - 16'd4;
+    after_end <= live_end[~slot_t] + 16'd1;
+  end
+
   always_ff @(posedge gated_clk) begin
     start_later <= $signed(frame_end - period_line) > 0;
-    test_base <= start_later ? frame_end : period_line;
+    test_base <= start_clash ? after_end : start_base;
     base_taken <= test_base;
     refa_base <= frame[slot_a].base;
     refa_dx <= frame[slot_a].dx_a;
@@ -550,6 +575,24 @@ module dce_control #(
   end
 
 `ifndef SYNTHESIS
+  // The frame start rule, from the descriptors themselves
+  function automatic logic [15:0] expected_base();
+    frame_t p;
+    logic [15:0] b;
+    logic [15:0] last_out;
+    logic [15:0] room_a;
+    logic [15:0] room_b;
+    p = frame[~slot_t];
+    b = ($signed(frame_end - period_line) > 0) ? frame_end : period_line;
+    last_out = p.out_base + 16'(p.last_t);
+    room_a = p.out_base + 16'(min_line(p.last_t, p.last_a)) + 16'd6;
+    room_b = p.out_base + 16'(min_line(p.last_t, p.last_b)) + 16'd6;
+    if (p.valid && $signed(b - last_out) <= 0 && ($signed(b + 16'd4 - room_a) > 0 || $signed(b + 16'd4 - room_b) > 0)) begin
+      return last_out + 16'd1;
+    end
+    return b;
+  endfunction
+
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
       assert (!(decide && moment_valid[0] && moment_valid[1]))
@@ -558,8 +601,9 @@ module dce_control #(
         else $error("control: test frame started on a busy descriptor");
       assert (!(test_frame_start && ((nx_word == 3'd7 && nx_slot >= 4'(WP - 5)) || (nx_word == 3'd0 && nx_slot <= 4'd1))))
         else $error("control: test frame start reported in slot %0d of word %0d, too close to a decision", nx_slot, nx_word);
-      assert (!(test_frame_start && base_taken != (($signed(frame_end - period_line) > 0) ? frame_end : period_line)))
-        else $error("control: test frame base %0d, expected the larger of %0d and %0d", base_taken, frame_end, period_line);
+      assert (!(test_frame_start && base_taken != expected_base()))
+        else $error("control: test frame base %0d, expected %0d (frame end %0d, period line %0d)", base_taken,
+                    expected_base(), frame_end, period_line);
     end
   end
 `endif
