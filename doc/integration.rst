@@ -348,8 +348,8 @@ Reset
 ``core_clk``. The chip must deliver it synchronous to ``core_clk`` within the
 same budgets as every other input. What a reset does, and the state of every
 output during and after it, is specified in *Die compare engine: interface*,
-section Reset. The interface gives no shortest reset, and our own four-state
-run holds ``rst_n`` low for four edges.
+section Reset. ``rst_n`` must be held low for at least four edges, and our own
+four-state run holds it low for exactly four.
 
 Scan
 ----

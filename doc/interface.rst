@@ -52,7 +52,7 @@ Ports
      - as test
      - as test
      - north
-     - Reference dies A and B. ``tuser[2]`` must be 0 on these streams
+     - Reference dies A and B. A beat with ``tuser[2]`` set is taken and dropped
    * - ``m_res_tdata``
      - out
      - 40
@@ -124,13 +124,13 @@ least 32. A line is 32 beats, and beat ``b`` of a line carries columns ``8b`` to
 ``tuser[0]`` is set on beat 0 of line 0 and ``tuser[1]`` on beat 31 of line
 ``H-1``. ``tlast`` is expected on beat 31 of every line; the engine counts
 beats and does not read it. ``tuser[1]`` is read on beat 31 only, ``tuser[0]``
-inside a frame is ignored, and a beat with ``tuser[2]`` set on a reference
-stream is taken and dropped. ``H`` is at most 4,080.
+inside a frame is ignored. ``H`` is at most 4,080.
 
 The three streams carry the same strip from the three dies, frame for frame.
 They need not be in step: each stream is taken as fast as its line store has
-room, and a reference stream waits at the first beat of a frame until the test
-stream has started that frame (see `Configuration`_).
+room. Between frames and after a reset a reference stream is not taken until
+the test stream has started its next frame, and then every beat ahead of that
+frame's first beat is taken and dropped.
 
 Result stream
 -------------
@@ -143,10 +143,15 @@ flag. ``tlast`` is set on beat 63 of every line, ``tuser[0]`` on beat 0 of line
 0 and ``tuser[1]`` on beat 63 of line ``H-1``.
 
 With every input always valid and the output always ready, a line leaves in 64
-consecutive cycles and line ``y`` of a frame starts a fixed time after the same
-line of the test stream was taken. ``m_res_tready`` may fall at any time. The
-engine then stops as a whole within three cycles and holds up to seven beats
-in its result buffer, so no beat is lost and ``m_res_tdata`` stays stable while
+consecutive cycles at ``LANES = 4`` (at 3 lanes it leaves within its 88-cycle
+period), and line ``y`` of a frame starts a fixed time after the same line of
+the test stream was taken. The time is one cycle less for line 0 of a frame
+that follows another, because the first beat of such a frame is taken one
+cycle later than its line store's room allows.
+
+``m_res_tready`` may fall at any time. The engine stops as a whole three edges
+after five beats wait in its result buffer, which therefore holds at most
+seven. No beat is lost, and ``m_res_tdata`` stays stable while
 ``m_res_tvalid`` is high and ``m_res_tready`` is low.
 
 Configuration
@@ -197,28 +202,30 @@ of a line, and it is not counted as one of the line's 32 beats.
 A reference pixel at test-die position ``(x, y)`` is taken from reference
 position ``(x + dx, y + dy)``, clamped into that reference frame.
 
-A reference stream's first beat of a frame is not taken before the test
-stream's first beat of the same frame, so the reference is always aligned with
-the configuration that belongs to its frame. The test stream never waits for a
-reference.
+Because a reference stream's frame is not taken before the test stream has
+started it (`Pixel streams`_), every reference frame is aligned with its own
+configuration. The test stream never waits for a reference.
 
 Reset
 -----
 
-``rst_n`` is sampled on the rising edge of ``core_clk``. The engine has one
-reset, and every part of it is reset together.
+``rst_n`` is sampled on the rising edge of ``core_clk`` and must be held low
+for at least four edges. The engine has one reset, and every part of it is
+reset together.
 
 * Every ``s_*_tready`` and ``m_res_tvalid`` is low from the first rising edge
   at which ``rst_n`` is sampled low, while ``rst_n`` stays low, and, for the
-  ``tready`` outputs, in the first cycle after it rises. Each of these ports is
+  ``tready`` outputs, in the cycle after the first edge at which ``rst_n`` is
+  sampled high. Each of these ports is
   driven straight from a register, because the port budgets (356 ps in, 400 ps
   out) leave no time for a path from ``rst_n`` through logic to an output. A
   beat offered in the cycle in which ``rst_n`` first falls may still be taken;
   it belongs to the stream that the reset cuts and is dropped with it.
 * Reset clears the configuration to the values in the table above, empties the
   line stores and the result buffer, and drops every frame in progress. A
-  stream that was cut by reset must start again with a frame start; beats before
-  it are taken and dropped.
+  stream that was cut by reset must start again with a frame start. Pixel beats
+  before it are taken and dropped, and a configuration beat is written into the
+  shadow as at any time.
 * Datapath registers and memory contents are not reset. No result comes out
   before the first frame after reset has been taken.
 

@@ -127,7 +127,10 @@ Two latencies are fixed, and neither depends on pixel data:
 * A result line leaves ``LAG = 25`` line periods after the period that ran the
   moments of the same line, plus a fixed number of cycles. With inputs at full
   rate that is a fixed delay from input to output, which the merger relies on
-  to align the sixteen strips.
+  to align the sixteen strips. Line 0 of a frame that follows another is the
+  one exception: its first beat is taken a cycle late, so its delay is one
+  cycle shorter (1,992 against 1,993 cycles at ``LANES = 4``, 2,737 against
+  2,738 at 3 lanes).
 * From the cycle in which the test store is read for a pixel to the cycle in
   which its result is in the ``m_res_tdata`` register, at most 12 cycles for
   every lane group when the result buffer is empty. An assertion in the RTL
@@ -236,8 +239,22 @@ that frame or holds, fully written, the last line that the moment pair reads
 pair is never split by a waiting period). A period with a void moment line runs
 when its output line ``n - 25`` is a frame line. Otherwise the period waits,
 with ``n`` held, and every slot is a write slot. So at the end of a stream the
-engine runs void periods until its last line is out and then waits. A new frame
-starts at ``base = max(end of the previous frame, next n)``.
+engine runs void periods until its last line is out and then waits.
+
+A new frame starts at ``base = max(end of the previous frame, next n)``, with
+one exception. When that base is at most the period line of the previous
+frame's last output line, and ``base + 4`` lies beyond the room that the
+previous frame's last output lines hold for either reference (``hi + 31``, see
+`Store room`_), the base moves to the period after that last output line. The
+new frame's first moment pair reads reference lines up to ``max(2, -dy)``, and
+the period that would run it carries one of those output lines, so neither
+could move and the engine would stop for good. We bound the read by 4 for
+every offset, so that the base does not depend on a configuration beat taken
+just before the frame start. With equal frame heights ``hi + 31`` is the
+previous frame's last output period line plus ``6 - max(0, dy)``. So only a
+frame after one with a reference at ``dy = +4`` or ``+3`` is affected, when
+its base would fall on that frame's last two output periods (``+4``) or its
+last one (``+3``). The move costs up to two periods and one waiting period.
 
 A frame holds at most 4,080 lines, because line numbers are 12 bits and the
 value ``0xFFF`` stands for a last line that is not known yet. A frame
@@ -246,12 +263,22 @@ output line has passed its last line.
 
 Waiting periods come from the input side only, so their number depends on the
 configuration and the frame lengths, never on pixel data. With every input
-always valid there are none, except at a frame start with a reference at
-``dy = -4`` or at a leading offset that has to drop lines first: the first
-moment pair of the frame then needs a reference line beyond the room of the
-period before, which costs one to five waiting periods (128 to 320 cycles in
-the ``offsets`` run). A reference ingest takes 33 cycles for a line of 32
-beats.
+always valid there are none, except in three cases:
+
+* At a frame start with a reference at ``dy = -4`` or at a leading offset that
+  has to drop lines first, the first moment pair needs a reference line beyond
+  the room of the period before. This costs one to five waiting periods (128
+  to 320 cycles in the ``offsets`` run).
+* After a frame whose reference lagged by four or three lines, the ingest must
+  first write that frame's last lines, which sit at the next frame's first
+  coordinates, and only the last period of the frame has room for the last of
+  them. At ``LANES = 4``, ``dy = -4`` followed by -3, -2 or -1 costs one
+  period, -4 followed by 0 two, and -3 followed by 0 one. At 3 lanes, -4
+  followed by -3 to 0 costs one each.
+* At ``LANES = 4``, a frame that follows one with a reference at ``dy = +4``
+  waits one period before its moment line 26 (`Store room`_).
+
+A reference ingest takes 33 cycles for a line of 32 beats.
 
 Store slot program
 ~~~~~~~~~~~~~~~~~~
@@ -303,9 +330,12 @@ ingest may write coordinate ``c`` only when ``c <= L + 31`` (reference) or
 ``c <= y + 31`` (test), which keeps 32 lines. The moment units need ``n + 2``,
 so a reference ingest normally runs up to two lines ahead, which covers the
 dropped lines of a leading reference at a frame start. At the bottom of a frame
-with ``dy = +4`` the margin falls to zero for one period: in period ``n - 1``
-the room reaches exactly ``n + 2``, so the line the next period needs can still
-be written in time. Because at most 31 lines lie between the oldest line kept
+with ``dy = +4`` the room stays at ``hi + 31`` for the last three output lines
+and then opens by three lines. Lines 27 and 28 of the next frame must then both
+be written in one period, which takes 66 cycles of a 64-cycle period at
+``LANES = 4`` and costs one waiting period. At 3 lanes (88 cycles) it fits.
+The same held room bounds the first lines of a frame that starts late, which
+is why such a start can move (`Periods and word periods`_). Because at most 31 lines lie between the oldest line kept
 and the newest line written, and ``H >= 32``, at most two frames are in flight,
 and the control keeps two frame descriptors.
 
@@ -438,7 +468,9 @@ eight beats in all. ``m_res_tready`` drives only the load enables of the port
 and prefetch registers and the pointers. The buffer's ``room`` flag is low when
 its count plus this cycle's push is five or more; ``room`` passes two more
 registers in the control (``run_next``, then ``run``), so the engine stops
-three edges after the buffer fills up, and at most seven beats are ever held.
+three edges after five beats wait in the buffer, and at most seven beats are
+ever held. In steady flow every ``s_*_tready`` is low 5 edges after the first
+edge that samples ``m_res_tready`` low at ``LANES = 4``, and 7 at 3 lanes.
 ``make proofs`` proves this by k-induction of length eight on the buffer and the
 control's stop register as the engine wires them, for any ``m_res_tready`` and
 any sequence of pushed beats. The same proof shows that every beat leaves the
@@ -455,8 +487,12 @@ control state; each ingest, line store and the result buffer register it once
 more for themselves, so that their ports need no wire from the north pin.
 ``m_res_tvalid`` and every ``s_*_tready`` sample ``rst_n`` directly, so they
 fall at the first edge at which it is sampled low. After reset the test stream
-is first taken three edges after ``rst_n`` is sampled high, and a reference
-stream four edges after the test stream's first beat of the frame. Datapath
+is first taken three edges after ``rst_n`` is sampled high, from any state,
+when ``rst_n`` was held low for the four edges that the interface asks for.
+The stop path (``room``, ``run_next``, ``run``) has no reset, so a shorter
+reset that meets an engine stopped by ``m_res_tready`` takes the first beat 4
+to 6 edges after ``rst_n`` is sampled high. A reference stream is first taken
+four edges after the test stream's first beat of the frame. Datapath
 registers have no reset. Every register outside the result buffer and the reset
 and stop registers runs on a clock gated by ``run``; the gate is held open
 during reset. Register banks that are idle most of the time (the row delay and

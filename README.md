@@ -408,12 +408,14 @@ passed beside the locked copy; CI has not run on them.
   and power and IR count them at the configured 6 and 2 mW.
 - The sign-off DRC deck runs on a sample of windows, as the command chooses
   them.
-- Frame starts with a reference at `dy = -4`, or a leading offset that must
-  drop lines first, cost one to five waiting periods (a pause that depends on
-  the configuration only, as the specification allows).
-- The four-state run holds `rst_n` low for four edges, since the interface
-  gives no shortest reset; `scan_out` is not checked there, as it carries
-  datapath flops in functional mode.
+- With every input valid, waiting periods come only from the configuration, as
+  the specification allows: one to five at a frame start with a reference at
+  `dy = -4` or a leading offset that must drop lines first, one or two after a
+  frame whose reference lagged by four or three lines, and one at `LANES = 4`
+  after a frame with a reference at `dy = +4`.
+- The four-state run holds `rst_n` low for four edges, the interface's
+  shortest reset. `scan_out` is not checked there, as it carries datapath flops
+  in functional mode.
 - At three lanes the rate is 32/33 of a pixel per lane per cycle by design.
 
 ## Layout of the repository
