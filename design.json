@@ -43,7 +43,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/late_start"
     ],
     "plusargs": [
       "+test=workload",

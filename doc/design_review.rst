@@ -440,3 +440,46 @@ and arithmetic before the work started. These are the faults it showed.
        be an even multiple of its minimum); since 0c852c6 the trunk is
        three times the minimum width on M6. Run17, the candidate: drc
        passed with no marker, and mean insertion 410.0 ps at SS.
+
+Defects after release 1.0
+-------------------------
+
+Faults of the released design, each with the case that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DF1
+     - Frame 0 (``H = 32``) with reference A at ``dy = +4``, then frame 1 at
+       ``dy = -4`` whose test stream starts only after result line 29 of
+       frame 0 has been taken. Frame 1's base was the next period line, so
+       its first moment pair needed reference coordinate ``base + 4``, two
+       lines beyond the room that frame 0's last output line holds
+       (``hi + 31``). That period could not run, its output line kept the
+       room where it was, and the engine stopped for good with every stream
+       offered and the output ready. The same happens with three lines left
+       for ``+4`` then ``-4``, and with two lines left for ``+3`` then ``-4``
+       and ``+4`` then ``-3``, on either reference, at 3 and 4 lanes.
+     - blocker
+     - A frame base that falls in the previous frame's output, with
+       ``base + 4`` beyond that room for either reference, moves to the
+       period after the previous frame's last output line (commit 6d6745b;
+       specification, Periods and word periods). Back-to-back frames are
+       never affected, so no full-rate figure changes.
+     - Bench run ``offsets``, which after its own case plays the three
+       offset pairs at two and three lines left on each reference, each
+       after a reset and with a stall limit of 40 line periods: fails on
+       the old control at its first play, passes all twelve on 6d6745b at 4
+       and 3 lanes. Played one by one on the old control, eight of the
+       twelve hang; the two mixed pairs at three lines left do not. A sweep outside
+       the bench (run18) of every pair of offsets from -4 to +4 on each
+       reference, with frame 1 held until 0 to 6 lines were left or
+       offered after frame 0's end, at 3 to 6 lanes, 16,200 runs against
+       the model's results: all pass on 6d6745b, while the old control hung
+       in eight configurations at 4 and at 3 lanes.
