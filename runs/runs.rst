@@ -253,6 +253,21 @@ fillers.
      - 117,406 (h-r1b, final)
      - 54,760
      - `run17-first-pass.rst <run17-first-pass.rst>`_
+   * - run18
+     - 6d6745b (the late frame start mended) with 47341ac's flow, from a
+       fresh clone (t26); 57ea121's bench for sign-off
+     - ``make flow-final``, then ``make signoff`` as a trial:
+       ``signoff/dce.toml`` every check passed but record, own checks 5 of
+       5, views and their check 3 of 3; ``signoff/dce_vt.toml`` 25 checks
+       passed, not ended when the session landed
+     - +13.5 (sign-off); +12.5 (final stage)
+     - 0 (sign-off)
+     - +21.9 / +7.3 (sign-off; TT +14.8)
+     - 0 (global route)
+     - 0 (sign-off's deck; both routes)
+     - 117,615 (final)
+     - 54,760
+     - `run18-late-start.rst <run18-late-start.rst>`_
 
 First synthesis
 ---------------

@@ -95,6 +95,13 @@ The recovered database's own figures (run13, `dce_vt`): setup +5.0, +77.3 and +1
   makes on all twelve stamps at once, 200 times over, failed 97 of 400 makes
   before the fix and none after it. To rebuild 1.0 with `make signoff`,
   apply 6734aaa to its checkout; the fix changes no database.
+- Known fault: the engine stops for good when a test frame starts within
+  the last two or three output periods of a frame with a reference at
+  `dy = +4` or `+3`, and the new frame's reference needs lines beyond the
+  room that those output lines hold (design review, DF1: for example `+4`
+  then `-4` with two result lines of the first frame left). Only a reset
+  ends it. Commit 6d6745b mends it in the control, and the bench's
+  `offsets` run covers it since 57ea121. Release 1.0 keeps the fault.
 - Hand-off views: `make signoff` builds them on its way, or, on a built
   closed database, `make flow-vt-recovery handoff handoff-check`. They land
   in `build/handoff/`: `dce.gds`, `dce.lef`, `dce_SS.lib` and `dce_FF.lib`
@@ -108,56 +115,66 @@ The recovered database's own figures (run13, `dce_vt`): setup +5.0, +77.3 and +1
 The RTL was frozen at commit 2fee200, on which run4 was built. The outline
 that 53% starting utilization gives is a core of 104.652 x 523.260 um and a
 die of 108.972 x 527.580 um. After the freeze an RTL change needs a reason
-from a report, a review row or a failing test, named in its commit. One has
-been made: d1280dc, from run4's gate-level runs.
+from a report, a review row or a failing test, named in its commit. Two have
+been made: d1280dc, from run4's gate-level runs, and 6d6745b, which mends a
+hang at a late frame start (design review, DF1).
 
 ### Release 1.1, in progress
 
 Release 1.1 replaces 1.0's builder-made clock tree with a designed one (see
-the specification's section on scan, clock tree and supply feed) and keeps
-the RTL, outline, pins, SRAM places and limits. It is **not released**: the
-release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--record`) has
-not been made, and nothing of 1.1 is signed off until it has.
+the specification's section on scan, clock tree and supply feed), keeps the
+outline, pins, SRAM places and limits, and carries the RTL mend of 6d6745b
+(a hang at a late frame start, design review DF1). It is **not released**:
+the release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--record`)
+has not been made, and nothing of 1.1 is signed off until it has.
 
-The newest figures come from run17
-([runs/run17-first-pass.rst](runs/run17-first-pass.rst)), on the candidate
-build h-r1b. Its stages were built from the sources of commit 47341ac: the
-tree stage (triple-width M6 trunk, 0c852c6), the routes and the ECO, the
-swap stage with its enable gate step, and the final stage. `make signoff`
-on it, as a trial without `--record`, passed every check of both
-configurations but `record`, which still holds release 1.0's area and power;
-the closed database's `routing` check was killed for memory in that run and
-passed when run again alone, and the Makefile now runs the two sign-off
-runs one after the other (5ce5308). The own checks passed (5 of 5), and the
-recovery's targets, the hand-off views and their check (3 of 3). Against the
-baseline (release 1.0's flow rebuilt from 5dc39e5 and closed, run14), each
-figure measured with the project's own scripts (`make clock-levels`, `make
+The newest figures come from run18
+([runs/run18-late-start.rst](runs/run18-late-start.rst)), on the candidate
+build t26: a fresh clone of 6d6745b (the mend, with the flow of 47341ac,
+unchanged since) with an empty build folder, laid out from synthesis by
+`make flow-final` in 3 h 37 min, then `make signoff` without `--record`
+after the bench's commit 57ea121 had been pulled into the clone, which
+changes no flow input. On the closed database `signoff run
+signoff/dce.toml` passed 28 checks and failed only `record`, which still
+holds release 1.0's area and power; 1.1's are lower by more than its
+tolerance (cell area 20,412 against 20,884 um2, power 75.44 against
+78.79 mW). On the recovered database `signoff run
+signoff/dce_vt.toml` had passed 25 checks (`slack`, `clocks`, `ir`, `routing`
+and `frozen`, 24 of 24 items unchanged, among them) when the session had to
+end, with `gatesim`, `drc`, `mutants`, `goals` and `record` still running,
+so its result is not known. The own checks passed (5 of 5), and the
+recovery's targets, the hand-off views and their check (3 of 3). Against the baseline
+(release 1.0's flow rebuilt from 5dc39e5 and closed, run14), each figure
+measured with the project's own scripts (`make clock-levels`, `make
 power-groups`) or read from the sign-off run's report:
 
-| Figure | Target | Baseline (run14) | 1.1 candidate h-r1b (run17) | State |
+| Figure | Target | Baseline (run14) | 1.1 candidate t26 (run18) | State |
 |---|---|---|---|---|
-| Clock network power X, TT, workload | at most 8.843 mW (-25%) | 11.791 mW | 8.724 mW (-26.0%) | met |
-| Standard-cell power, TT, workload | at most 43.999 mW (-0.25 X - 0.5 H) | 47.128 mW | 43.685 mW | met |
-| Hold and delay cells | at most 4,911 (half) | 9,823 | 2,664 (2,384 tree stage and 280 ECO, both at 10 ps) | met |
-| Placed cells | fewer | 125,058 | 117,406 | met |
-| Mean insertion at SS | at most 375 ps (goal 350) | 454.8 ps | 410.0 ps | missed in three attempts, listed |
-| Skew at SS outside the late branches | at most 45 ps | 65.7 ps (all registers) | 48.9 ps (71.5 ps over all) | missed in three attempts (t12, t14, t15), listed |
-| Port registers against the mean | within 44.5 ps (5% of the period, 44.45 ps) at SS, TT, FF | -24.4 to +36.3 ps at SS | -20.5 to +43.5 (SS), -15.7 to +34.2 (TT), -12.7 to +28.7 ps (FF); sign-off 43.52 ps at SS | met |
-| Setup at SS, func | at least +10 ps | +3.9 ps | +8.8 ps (sign-off; `rst_n` into ingest A's late gates) | missed in three attempts, listed |
-| Hold at SS / TT / FF | at least +6 ps | +15.7 / - / +5.9 ps | +20.3 / +15.6 / +7.9 ps (sign-off) | met |
-| Leakage at TT, standard cells | recovered | 125.8 to 30.1 uW (1.0, run13) | 102.1 to 24.4 uW | done |
-| RVT / SLVT after recovery | at least 35% / at most 25% | 97.6% / 0.3% (1.0) | 98.1% / 0.1% | met |
-| Routing | no violation | 0 | 0 (router, both routes); 0 deck violations | met |
-| Sign-off, closed and recovered | `SIGNOFF PASS` | pass (run13) | every check but `record` passed in both (trial, not the release run) | open until the release run |
+| Clock network power X, TT, workload | at most 8.843 mW (-25%) | 11.791 mW | 8.784 mW (-25.5%) | met |
+| Standard-cell power, TT, workload | at most 43.999 mW (-0.25 X - 0.5 H) | 47.128 mW | 43.784 mW | met |
+| Hold and delay cells | at most 4,911 (half) | 9,823 | 2,875 (2,564 tree stage and 311 ECO, both at 10 ps) | met |
+| Placed cells | fewer | 125,058 | 117,615 | met |
+| Mean insertion at SS | at most 375 ps (goal 350) | 454.8 ps | 414.6 ps | missed in three attempts, listed |
+| Skew at SS outside the late branches | at most 45 ps | 65.7 ps (all registers) | 44.3 ps (68.9 ps over all) | met |
+| Port registers against the mean | within 44.5 ps (5% of the period, 44.45 ps) at SS, TT, FF | -24.4 to +36.3 ps at SS | -13.2 to +42.9 (SS), -9.5 to +36.1 (TT), -8.2 to +32.2 ps (FF); sign-off 42.88 ps at SS | met |
+| Setup at SS, func | at least +10 ps | +3.9 ps | +13.5 ps (sign-off; `s_refb_tuser[2]` into ingest B's window registers), +115.4 at TT, +158.0 at FF | met |
+| Hold at SS / TT / FF | at least +6 ps | +15.7 / - / +5.9 ps | +21.9 / +14.8 / +7.3 ps (sign-off, both modes) | met |
+| Leakage at TT, standard cells | recovered | 125.8 to 30.1 uW (1.0, run13) | 103.5 to 23.5 uW | done |
+| RVT / SLVT after recovery | at least 35% / at most 25% | 97.6% / 0.3% (1.0) | 98.2% / 0.1% | met |
+| Routing | no violation | 0 | 0 (router, both routes); sign-off routing and DRC passed | met |
+| Sign-off, closed and recovered | `SIGNOFF PASS` | pass (run13) | closed: every check but `record` passed (trial); recovered: 25 checks passed, the run not ended | open until the release run |
 
-The recovered database (run17, `dce_vt`): setup +5.0, +98.1 and +143.6 ps
-and hold +19.3, +17.8 and +6.7 ps at SS, TT and FF; port registers at most
-43.60 ps from the mean at SS; `frozen` 24 of 24 items unchanged; IR drop
-2.32% on VSS.
+The recovered database (run18's recovery stage): setup +5.0, +100.0 and
++148.6 ps and hold +28.6, +17.2 and +7.6 ps at SS, TT and FF.
 
 The routed picture of the candidate, drawn from its final GDS with the
 clock trunk's, the regions' and the late branches' nets in red from its
-DEF, is [runs/run17-routed.png](runs/run17-routed.png).
+DEF, is [runs/run18-routed.png](runs/run18-routed.png). Run17's candidate
+h-r1b, built from the same flow on the RTL before the mend, read setup
++8.8 ps at SS in sign-off, mean insertion 410.0 ps and skew 48.9 ps outside
+the late branches ([runs/run17-first-pass.rst](runs/run17-first-pass.rst)).
+The mend changes the control's logic, and the placement and the tree differ
+from synthesis on, so the two builds are not comparable path by path.
 
 What stands, and what is open:
 
@@ -174,48 +191,49 @@ What stands, and what is open:
 - The ECO routes its edits in a stage of its own (`eco_route`), in a
   session that holds no timing, with fill placed first, and by default from
   the guides with every signal wire removed; it has converged to 0
-  violations on every build since (t14, t16, h-r1, t17: 38 to 46 minutes).
-  The incremental route (`ECO_ROUTE=incremental`) stopped twice with
-  DRT-1231 on a pin that the ECO did not touch; the cause is not known.
-- Setup at SS, +8.8 ps against +10: the swap stage aims at 12 ps and moves
-  path cells one flavour faster, and since 47341ac also moves a gate whose
-  enable is under that margin (4 of 6 gates on the candidate, +1.0 ps).
-  The worst paths are input paths into the late branches: `rst_n` to
-  ingest A's gate enables and `s_refb_tvalid` to ingest B's window
-  registers, whose cells are SLVT already. The ECO's full reroute takes 16
-  to 32 ps from its own estimate. Trial t17 (fa2462f: the late branches'
-  gates in LVT, the late target 2 ps lower) removed the gate enables from
-  the worst list but left ingest B's branch 5 ps earlier and setup at
-  +2.9 ps, and was reverted (47341ac). Listed as missed in three attempts.
+  violations on every build since (t14, t16, h-r1, t17, t26). The
+  incremental route (`ECO_ROUTE=incremental`) stopped twice with DRT-1231
+  on a pin that the ECO did not touch; the cause is not known.
+- Setup at SS: the swap stage aims at 12 ps and moves path cells one
+  flavour faster, and also a gate whose enable is under that margin. On t26
+  the ECO's full reroute took 13.5 ps from the ECO's estimate (+10.9 to
+  -2.6 ps), and one round of 69 swaps brought it to +12.5 ps. On h-r1b the
+  same flow ended at +8.0 ps, so the margin depends on the build: the worst
+  paths are input paths into the late branches (`s_refb_tuser[2]` to
+  ingest B's window registers on t26), whose cells are SLVT already, and
+  the reroute takes 13 to 32 ps from the ECO's estimate.
 - Port registers: the tree stage tunes each late branch to 39 ps after the
-  mean on estimated wires; the route moved the latest port register 4.4 to
-  5.5 ps further (t14, t16, h-r1), so the candidate's 43.52 ps passes the
-  44.45 ps window by 0.93 ps, while t16's 44.54 ps failed it. The swap
-  stage moves a late register's gate one flavour faster past 44.2 ps, at a
-  setup cost. A finer tuning of the late branches with LVT gates (t18,
-  uncommitted) reached ingest B's target but not ingest A's, and read
-  +4.3 ps at global route against h-r1's +5.3; it was not routed (run17).
-- Mean insertion and skew: three tree changes aimed at each and missed
-  them; they stay listed in `signoff/pending` with their best figures.
+  mean on estimated wires, and the route moves the latest port register
+  further (to 42.9 ps at SS on t26, 43.5 ps on h-r1b, 44.54 ps on t16,
+  which failed the 44.45 ps window). The swap stage moves a late register's
+  gate one flavour faster past 44.2 ps, at a setup cost.
+- Mean insertion: three tree changes aimed at 375 ps and missed it; it
+  stays listed in `signoff/pending` with its best figure.
 - Tree-stage repeat: a build of the tree stage in run17 from h-r1's scan
   database gave a database of the same SHA-1 as h-r1's own (built in
   run16), and logs equal but for their run times. In run16 two builds of
   the same sources had differed in 29 bytes, which were not identified;
   that difference is not explained.
-- `doc/integration.rst` gives the candidate's views' figures (run17); the
-  release run will give the release's.
-- `signoff/pending` lists release 1.1's missed targets under the project's
-  own keys (`release-1.1:...`): mean insertion, skew and setup at SS. No
-  sign-off check is listed there.
+- On run18's machine the tree stage and the routes took 1.7 to 1.9 times
+  run17's (tree stage 26 minutes, detailed route 74, the ECO's route 71).
+  A release run there takes about 3 h 40 min to GDS, and the closed
+  database's sign-off took 46 minutes; the recovered one's had run 40
+  minutes without ending.
+- `doc/integration.rst` gives the views' figures of run17's candidate
+  h-r1b, built on the RTL before the mend; they were not measured again on
+  t26's views, which the recovery branch built and its check read (3 of 3).
+- `signoff/pending` lists release 1.1's missed target under the project's
+  own key (`release-1.1:insertion_mean_ss`). No sign-off check is listed
+  there.
 
 Closed for 1.1 so far: the stage stamp race (6734aaa), a clean route of the
-ECO's edits, the M6.W.3 width of the trunk, the port window, and, measured
-on the candidate (run17, a trial, not the release run), the targets for
-clock network power, standard-cell power, hold and delay cells, placed
-cells, hold, the recovery's Vt shares, and one repeat of the tree stage by
-SHA-1. Open: the release run. Missed and
-listed: mean insertion, skew outside the late branches and setup at SS. The
-table in the release 1.0 section holds release 1.0's figures.
+ECO's edits, the M6.W.3 width of the trunk, the port window, the mend of the
+late frame start with its test, and, measured on the candidate t26 (run18, a
+trial, not the release run), the targets for clock network power,
+standard-cell power, hold and delay cells, placed cells, skew outside the
+late branches, setup and hold, and the recovery's Vt shares. Open: the
+release run. Missed and listed: mean insertion at SS. The table in the
+release 1.0 section holds release 1.0's figures.
 
 ## Tools
 
@@ -297,12 +315,12 @@ handoff-check` reads each of them as the chip will
 ([doc/integration.rst](doc/integration.rst)).
 
 CI runs `bash .ci/run`, which installs pytest, checks that the tools are
-present and runs `make ci`. It passed (5 of 5 steps) on commit 5ce5308 in a
-fresh clone with an empty HOME, in about 10 minutes on run17's machine; the
-clone had no locked copy beside it, so its `lock` item read not applicable
-there. The commits after 5ce5308 change documents, the run records and
-`signoff/pending`, with which `signoff run signoff/dce.toml --only lock`
-passed beside the locked copy; CI has not run on them.
+present and runs `make ci`. It passed (5 of 5 steps) on commit 8ce5726 in a
+fresh clone with an empty HOME, in about 19 minutes on run18's machine,
+beside the recovered database's sign-off run; the clone had no locked copy
+beside it, so its `lock` item read not applicable there, and
+`signoff run signoff/dce.toml --only lock` passed beside the locked copy.
+Later commits change documents and run records only.
 
 ## Open items and known weaknesses
 
@@ -370,7 +388,8 @@ passed beside the locked copy; CI has not run on them.
   route and +6.8 ps on the final extraction (run16), and release 1.1's
   candidate +7.9 ps in sign-off (+6.7 ps recovered, run17).
 - The figures in [doc/integration.rst](doc/integration.rst) come from
-  release 1.1's candidate (run17) and its views, not from a release run;
+  run17's candidate h-r1b and its views (the RTL before the mend of
+  6d6745b), not from a release run;
   release 1.0's views were built and read by their check in run13, but the
   document's figures were not measured on them.
 - In release 1.0, sixteen clock gates of the reference ingests take their
