@@ -242,16 +242,23 @@ Hold is the same in the shift mode. The DRC deck ran on 117 of 583
 windows, as the command drew them.
 
 ``signoff run signoff/dce_vt.toml`` on the recovered database started once
-the first run had ended, beside CI's run. It had passed 25 checks (``frozen``
-24 of 24 items, ``slack``, ``clocks``, ``ir``, ``routing`` and ``rtl``
-among them) after about 40 minutes, when the session had to land; ``gatesim``,
-``drc``, ``mutants``, ``goals`` and ``record`` had not ended, and the run was
-stopped. Its result is not known.
+the first run had ended, beside CI's run, and took 55 minutes. Every check
+passed except ``record``::
+
+    fail cell_area_um2: 20412, recorded as 20884 (within 418)
+    fail power_mw: 74.232, recorded as 77.463 (within 1.55)
+    SIGNOFF FAIL dce_vt (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+    setup/func/SS   +5.0 ps    u_shift_estimator.u_moments_b.group[0]_reg/QN to ...picked_test[24]
+    hold/func/SS   +29.4 ps    hold/func/TT +17.2 ps    hold/func/FF +7.6 ps
+    port_skew/func/SS  42.80 ps (at most 44.45)
+    frozen             24 of 24 items
+    ir drop            2.32% VSS at 74.23 mW
 
 The layout picture ``run18-routed.png`` is drawn from the final GDS by
 ``scripts/routed_picture.py``, with the trunk's, the regions' and the late
 branches' nets (12 nets, 197 segments) in red from the DEF.
 
 What is open: the release run, from a fresh clone of the commit that holds
-the mend and its test, with ``--record``; the recovered database's sign-off;
-mean insertion at SS (listed).
+the mend and its test, with ``--record``, and mean insertion at SS
+(listed).

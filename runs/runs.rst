@@ -258,8 +258,8 @@ fillers.
        fresh clone (t26); 57ea121's bench for sign-off
      - ``make flow-final``, then ``make signoff`` as a trial:
        ``signoff/dce.toml`` every check passed but record, own checks 5 of
-       5, views and their check 3 of 3; ``signoff/dce_vt.toml`` 25 checks
-       passed, not ended when the session landed
+       5, views and their check 3 of 3; ``signoff/dce_vt.toml`` every check
+       passed but record
      - +13.5 (sign-off); +12.5 (final stage)
      - 0 (sign-off)
      - +21.9 / +7.3 (sign-off; TT +14.8)

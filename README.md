@@ -139,10 +139,8 @@ signoff/dce.toml` passed 28 checks and failed only `record`, which still
 holds release 1.0's area and power; 1.1's are lower by more than its
 tolerance (cell area 20,412 against 20,884 um2, power 75.44 against
 78.79 mW). On the recovered database `signoff run
-signoff/dce_vt.toml` had passed 25 checks (`slack`, `clocks`, `ir`, `routing`
-and `frozen`, 24 of 24 items unchanged, among them) when the session had to
-end, with `gatesim`, `drc`, `mutants`, `goals` and `record` still running,
-so its result is not known. The own checks passed (5 of 5), and the
+signoff/dce_vt.toml` passed 29 checks (`frozen` 24 of 24 items unchanged
+among them) and failed only `record` (power 74.23 against 77.46 mW). The own checks passed (5 of 5), and the
 recovery's targets, the hand-off views and their check (3 of 3). Against the baseline
 (release 1.0's flow rebuilt from 5dc39e5 and closed, run14), each figure
 measured with the project's own scripts (`make clock-levels`, `make
@@ -162,10 +160,11 @@ power-groups`) or read from the sign-off run's report:
 | Leakage at TT, standard cells | recovered | 125.8 to 30.1 uW (1.0, run13) | 103.5 to 23.5 uW | done |
 | RVT / SLVT after recovery | at least 35% / at most 25% | 97.6% / 0.3% (1.0) | 98.2% / 0.1% | met |
 | Routing | no violation | 0 | 0 (router, both routes); sign-off routing and DRC passed | met |
-| Sign-off, closed and recovered | `SIGNOFF PASS` | pass (run13) | closed: every check but `record` passed (trial); recovered: 25 checks passed, the run not ended | open until the release run |
+| Sign-off, closed and recovered | `SIGNOFF PASS` | pass (run13) | every check but `record` passed in both (trial, not the release run) | open until the release run |
 
-The recovered database (run18's recovery stage): setup +5.0, +100.0 and
-+148.6 ps and hold +28.6, +17.2 and +7.6 ps at SS, TT and FF.
+The recovered database (run18, `dce_vt`): setup +5.0 ps at SS, hold +29.4,
++17.2 and +7.6 ps at SS, TT and FF (sign-off), port registers at most
+42.80 ps from the mean at SS, IR drop 2.32% on VSS at 74.23 mW.
 
 The routed picture of the candidate, drawn from its final GDS with the
 clock trunk's, the regions' and the late branches' nets in red from its
@@ -217,8 +216,8 @@ What stands, and what is open:
 - On run18's machine the tree stage and the routes took 1.7 to 1.9 times
   run17's (tree stage 26 minutes, detailed route 74, the ECO's route 71).
   A release run there takes about 3 h 40 min to GDS, and the closed
-  database's sign-off took 46 minutes; the recovered one's had run 40
-  minutes without ending.
+  database's sign-off took 46 minutes and the recovered one's 55, beside
+  CI's run.
 - `doc/integration.rst` gives the views' figures of run17's candidate
   h-r1b, built on the RTL before the mend; they were not measured again on
   t26's views, which the recovery branch built and its check read (3 of 3).
