@@ -384,7 +384,8 @@ and arithmetic before the work started. These are the faults it showed.
        check passed at 43.52 ps at SS (43.60 ps recovered), 0.93 ps inside
        the window. Met on the candidate, with little room: the route moved
        the latest port register 4.4 to 5.5 ps past the tree stage's
-       estimate in four builds.
+       estimate in four builds. Run19, release 1.1: 42.88 ps at SS (42.80 ps
+       recovered), 1.57 ps inside the window. Met.
    * - RR2
      - Hold repaired to 6 ps before the reroute read +4.9 ps at FF after
        it, since the reroute and extraction took 1.1 ps back.
@@ -396,7 +397,8 @@ and arithmetic before the work started. These are the faults it showed.
        (+14.8 at TT, +19.8 at SS) on the final extraction; t14 on its
        clean route +7.1 ps at FF. Met on both. Run17, the candidate's
        sign-off: +20.3, +15.6 and +7.9 ps at SS, TT and FF (+19.3, +17.8
-       and +6.7 ps recovered). Met.
+       and +6.7 ps recovered). Met. Run19, release 1.1: +21.9, +14.8 and
+       +7.3 ps (+29.4, +17.2 and +7.6 ps recovered). Met.
    * - RR3
      - A 10% cut of standard-cell power does not follow from the levers:
        on estimates the clock network is about 9.5 mW and hold cells about
@@ -407,8 +409,10 @@ and arithmetic before the work started. These are the faults it showed.
      - Run14 (baseline: standard cells 47.128 mW, X 11.791 mW, 9,823 hold
        and delay cells), run15 (t14 routed: 43.881 mW, X 8.721 mW, 5,028
        cells), run16 (t16: 43.682 mW, X 8.720 mW, 2,676 cells) and run17
-       (the candidate: 43.685 mW, X 8.724 mW, 2,664 cells), all with
-       ``make power-groups`` unchanged. The gate size was not chosen again;
+       (the candidate: 43.685 mW, X 8.724 mW, 2,664 cells) and run18 (t26,
+       whose final DEF, netlist and SPEF release 1.1's run19 reproduced:
+       43.784 mW, X 8.784 mW, 2,875 cells), all with ``make power-groups``
+       unchanged. The gate size was not chosen again;
        every gate stays an ``ICGx4`` of up to 16 registers.
    * - RR4
      - The baseline, the trials and a clean ``make signoff`` do not fit one
@@ -426,7 +430,11 @@ and arithmetic before the work started. These are the faults it showed.
        their files differ in 29 bytes not identified (run16). Run17: a
        third build of the same sources from the same scan database gave
        the SHA-1 of h-r1's tree stage. Met on that pair; run16's
-       difference is not explained.
+       difference is not explained. Run19, release 1.1 from a fresh clone:
+       every stage's log and report, and the final DEF, netlists and SPEF,
+       equal run18's t26; the databases from the tree stage on differ in a
+       few bytes (161 after the tree stage), not identified. Release 1.1
+       came from one run of 5 h 20 min, flow and both sign-offs.
    * - RR5
      - Regions of 105 um give five rows, which a balanced binary tree
        cannot feed, and 350 ps of insertion holds only with a wide trunk.
@@ -439,7 +447,8 @@ and arithmetic before the work started. These are the faults it showed.
        409.8 ps. Sign-off of t16 failed drc on M6.W.3 (an M6 width may not
        be an even multiple of its minimum); since 0c852c6 the trunk is
        three times the minimum width on M6. Run17, the candidate: drc
-       passed with no marker, and mean insertion 410.0 ps at SS.
+       passed with no marker, and mean insertion 410.0 ps at SS. Run19,
+       release 1.1: 414.6 ps at SS; the target stays missed and listed.
 
 Defects after release 1.0
 -------------------------
@@ -482,4 +491,5 @@ Faults of the released design, each with the case that shows it.
        reference, with frame 1 held until 0 to 6 lines were left or
        offered after frame 0's end, at 3 to 6 lanes, 16,200 runs against
        the model's results: all pass on 6d6745b, while the old control hung
-       in eight configurations at 4 and at 3 lanes.
+       in eight configurations at 4 and at 3 lanes. Release 1.1 (run19):
+       the bench passed in both sign-off runs.

@@ -13,15 +13,13 @@ specified in *Die compare engine: interface*, and the floorplan and clocking in
 The views are built from the leakage-recovered database, which sign-off
 judges again with its placement, wires and clock tree frozen to the closed
 database. Figures below name the run that produced them. Those marked
-"run17" come from release 1.1's candidate build (h-r1b, the sources of
-commit 47341ac): ``make signoff`` on it, as a trial, built the recovered
-database and its views and ran ``make handoff-check``, and both
-configurations passed every sign-off check but ``record`` (*Run17*, in
-``runs/``). Release 1.1's own run has not been made; until it has, these
-are the candidate's figures. Those from "run6's final database" come from
-an earlier trial before release 1.0's closure, and stand where the flow
-keeps run6's floorplan, grid and chains, or where they were not read out
-again.
+"run19" come from release 1.1's run: ``make signoff SIGNOFF_FLAGS=--record``
+on a fresh clone of 0907dff with an empty build folder built the
+closed and the recovered database and the views, ran ``make
+handoff-check``, and signed off both configurations (*Run19*, in
+``runs/``). Those from "run6's final database" come from an earlier trial
+before release 1.0's closure, and stand where the flow keeps run6's
+floorplan, grid and chains, or where they were not read out again.
 
 Views
 -----
@@ -74,9 +72,9 @@ On run6's final database at SS the cell made the mean clock arrival 9.8 ps
 later, every setup arc 9.1 ps shorter and every hold arc 10.4 ps longer. The
 models hold no on-chip variation and no clock uncertainty, because
 ``write_timing_model`` sets the derates aside. The chip's own derates apply on
-top. In the candidate's models (run17) the clock tree path of ``core_clk``
-reads 357.1 ps (min) and 472.4 ps (max) rising at SS, and 230.7 and
-287.3 ps at FF.
+top. In release 1.1's models (run19) the clock tree path of ``core_clk``
+reads 364.4 ps (min) and 486.2 ps (max) rising at SS, and 235.1 and
+293.4 ps at FF.
 
 In the models, 222 inputs have a setup and a hold arc against ``core_clk`` and
 all 63 outputs a clock-to-output arc. Four inputs have no arc: the three
@@ -91,12 +89,10 @@ The mode SDCs name a register as the reference for the port budgets (see
 `Clock`_). The flow's own SDCs find that register with a script of the
 sign-off tool, and the written copies name it, so the chip team can read them
 without that script. In the recovered database the functional mode counts
-from ``u_shift_estimator.u_moments_a.g_line[0].word[71]_reg/CLK`` and the
-shift mode from ``_146851_/CLK``, a register that synthesis left unnamed
-(run17).
+from ``u_shift_estimator.u_moments_a.g_line[0].word[245]_reg/CLK`` and the
+shift mode from ``u_result_fifo.entries[3][33]_reg/CLK`` (run19).
 
-On the recovered database the views came out as follows (run17, one
-trial).
+On the recovered database the views came out as follows (run19).
 
 .. list-table::
    :header-rows: 1
@@ -106,21 +102,21 @@ trial).
      - Step time and peak memory
    * - ``dce.lef``, ``dce_vt.txt``
      - 50 kB, 292 pins (290 signals, ``VDD``, ``VSS``)
-     - 9 s, 1.0 GiB
+     - 14 s, 1.0 GiB
    * - ``dce_SS.lib``
      - 202 kB
-     - 70 s, 2.1 GiB
+     - 114 s, 2.1 GiB
    * - ``dce_FF.lib``
      - 202 kB
-     - 74 s, 2.1 GiB
+     - 107 s, 2.1 GiB
    * - ``dce_func.sdc``
      - 146 kB
-     - 51 s, 2.7 GiB
+     - 92 s, 2.7 GiB
    * - ``dce_shift.sdc``
-     - 120 kB
-     - 46 s, 2.1 GiB
+     - 134 kB
+     - 65 s, 2.1 GiB
    * - ``dce.gds``, ``dce.v``, ``dce.spef``
-     - 171 MB, 25 MB, 201 MB
+     - 171 MB, 25 MB, 202 MB
      - copies
 
 Pins
@@ -128,9 +124,9 @@ Pins
 
 Every signal pin is on the north or the south edge, on M5 or M7. The table
 lists the pins of the LEF abstract of
-run6's final database, as ``make handoff-check`` reads them. The
-candidate's abstract (run17) has the same pins at the same places, layers
-and edges. Positions are the
+run6's final database, as ``make handoff-check`` reads them. Release
+1.1's abstract (run19) has the same pins at the same places, layers and
+edges. Positions are the
 pins' centres along the edge, from the west corner. Streams keep their bits in
 order.
 
@@ -190,8 +186,8 @@ The floorplan script places the pins at run time: each stream as one ordered
 group, the result stream on the south edge and the rest on the north edge, on
 the vertical layers M5 and M7 with at least two tracks between pins. A rerun of
 the flow can therefore move them along their edge. The figures above hold for
-run6's layout and every database built since on its floorplan, run17's
-candidate among them.
+run6's layout and every database built since on its floorplan, release
+1.1's (run19) among them.
 
 The abstract obstructs M1 to M9 from x = 2.16 um to 108.179 um over the full
 height, so the chip routes no signal across the block. The block's own signals
@@ -205,7 +201,7 @@ straps are the ``VDD`` and ``VSS`` pins of the abstract. The straps are 1.6 um
 wide at a pitch of 21.6 um per rail. M9 runs north to south, with ``VDD`` at x
 = 8.56, 30.16, 51.76, 73.36 and 94.96 um and ``VSS`` at x = 5.36, 26.96, 48.56,
 70.16 and 91.76 um (left edges, run6's grid, which every later database
-keeps; the same in run17's abstract). M8 runs east to west, with 24 ``VDD`` and
+keeps; the same in run19's abstract). M8 runs east to west, with 24 ``VDD`` and
 25 ``VSS`` straps.
 
 The chip feeds the block from its bump array, each rail's bumps 54 um apart in
@@ -226,9 +222,9 @@ analysis:
      - 49.36 and 92.56
      - 54 to 486 in steps of 54 (9 a column)
 
-The specification's limit is a static drop of at most 3% per rail. Run17's
-sign-off measured 2.34% (16.4 mV) on ``VSS`` and 1.75% (12.3 mV) on ``VDD``
-at 75.3 mW on the closed database, and 2.32% and 1.71% at 74.2 mW on the
+The specification's limit is a static drop of at most 3% per rail. Run19's
+sign-off measured 2.33% (16.3 mV) on ``VSS`` and 1.61% (11.3 mV) on ``VDD``
+at 75.4 mW on the closed database, and 2.32% and 1.59% at 74.2 mW on the
 recovered one, with these landings as ideal sources (release 1.0, run13:
 2.38% at 78.8 mW). Because the drops of the levels add, the chip's grid and bumps up to
 the landings may take at most the remaining 0.66% for the total to stay within
@@ -244,7 +240,7 @@ each reference ingest (see *Die compare engine: specification*, section on
 scan, clock tree and supply feed). The SRAMs are clocked through gates of
 their own. The table gives the register clock arrivals of the recovered
 database from the model sessions, with no driving cell on the clock port
-(run17).
+(run19).
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +252,24 @@ database from the model sessions, with no driving cell on the clock port
      - Latest (ps)
      - Model's clock tree path, min / max, rising (ps)
    * - SS
-     - 27,946
-     - 365.6
-     - 393.6
-     - 437.2
-     - 357.1 / 472.4
+     - 27,994
+     - 371.5
+     - 397.6
+     - 440.4
+     - 364.4 / 486.2
    * - FF
-     - 27,946
-     - 235.3
-     - 252.0
-     - 280.8
-     - 230.7 / 287.3
+     - 27,994
+     - 240.5
+     - 254.4
+     - 286.5
+     - 235.1 / 293.4
 
 A register's arrival is the midpoint of its early and late latency. The
 final stage of the closed database, which drives the port with a ``BUFx2``
-and loads both corners in one session, reports means of 410.0 ps at SS and
-259.6 ps at FF (run17); release 1.0's recovered database read 443.1 ps and
+and loads both corners in one session, reports means of 414.6 ps at SS and
+262.3 ps at FF (run19); release 1.0's recovered database read 443.1 ps and
 279.7 ps through its models (run10 recovery), so the chip's tree sees the
-block about 50 ps earlier at SS than in release 1.0.
+block about 45 ps earlier at SS than in release 1.0.
 
 The port budgets count from the mean register clock arrival, not from the
 ``core_clk`` pin. An input must be stable from 0 ps to 356 ps after the edge at
@@ -281,12 +277,12 @@ the block's mean register, and an output is valid from 0 ps until 400 ps
 before the next such edge. The block's SDCs express this with
 ``-reference_pin`` on the register nearest the mean. In the chip, the block's
 ``core_clk`` pin should therefore lead the neighbouring registers' clock by
-the mean arrival, 393.6 ps at SS and 252.0 ps at FF in the recovered
-database through its models (run17), as a clock tree
+the mean arrival, 397.6 ps at SS and 254.4 ps at FF in the recovered
+database through its models (run19), as a clock tree
 sink with that insertion delay. Sign-off holds the registers on port paths
-to within 44.5 ps of the mean. In run17's sign-off of the recovered database
-the latest of them was 43.6 ps after the mean at SS, 34.2 ps at TT and
-28.8 ps at FF. The registers of both reference ingests take their clock on
+to within 44.5 ps of the mean. In run19's sign-off of the recovered database
+the latest of them was 42.8 ps after the mean at SS, 36.1 ps at TT and
+32.1 ps at FF. The registers of both reference ingests take their clock on
 a late branch of the tree, so that they capture the long input paths later
 within that window; release 1.0 put buffer chains ahead of sixteen ingest
 gates instead.
@@ -298,7 +294,7 @@ the models' clock tree path from the required time, the minimum for setup and
 the maximum for hold, so the budgets then count from those and not from the
 mean. ``make handoff-check`` times the block as a macro with a propagated
 clock and the budgets placed at the mean arrival. On the recovered database
-it read the following port slack, without on-chip variation (run17):
+it read the following port slack, without on-chip variation (run19):
 
 .. list-table::
    :header-rows: 1
@@ -309,15 +305,15 @@ it read the following port slack, without on-chip variation (run17):
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - +78.6 ps (``rst_n``)
-     - +86.2 ps (``s_refa_tuser[0]``)
-     - +94.2 ps (``scan_out[14]``)
-     - +167.1 ps (``m_res_tdata[24]``)
+     - +75.1 ps (``rst_n``)
+     - +92.1 ps (``s_test_tdata[56]``)
+     - +107.9 ps (``s_refb_tready``)
+     - +179.9 ps (``scan_out[7]``)
    * - FF
-     - +193.5 ps (``s_refb_tvalid``)
-     - +46.6 ps (``s_refa_tdata[19]``)
-     - +247.8 ps (``s_refb_tready``)
-     - +90.1 ps (``m_res_tdata[24]``)
+     - +196.9 ps (``s_test_tvalid``)
+     - +50.6 ps (``s_refa_tvalid``)
+     - +255.4 ps (``s_refb_tready``)
+     - +80.3 ps (``scan_out[7]``)
 
 These figures judge nothing. The output hold figures use the latest
 clock-to-output delay (see `Views`_). Sign-off times the ports on the layout
@@ -335,8 +331,8 @@ the extracted wires keeps no swap that takes a cell's hold slack under
 6 ps at SS, TT or FF, or under its slack before, and warns where a corner
 ends under 6 ps. That margin is left for the chip's flat timing, while
 sign-off's bar stays at zero.
-Run17's sign-off read hold at +20.3 ps at SS, +15.6 ps at TT and +7.9 ps
-at FF on the closed database, and +19.3, +17.8 and +6.7 ps after the
+Run19's sign-off read hold at +21.9 ps at SS, +14.8 ps at TT and +7.3 ps
+at FF on the closed database, and +29.4, +17.2 and +7.6 ps after the
 leakage recovery. For flat timing, read ``dce.v`` and
 ``dce.spef`` (with ``read_spef -path`` on the block's instance at each corner)
 under the chip's SDC.
@@ -355,8 +351,8 @@ Scan
 ----
 
 Every register is a scan flop, stitched after placement into 16 chains of
-1,746 or 1,747 flops, cut again by clock leaf after the clock tree
-(run17). A bit shifted in at ``scan_in[i]`` comes out of
+1,749 or 1,750 flops, cut again by clock leaf after the clock tree
+(run19). A bit shifted in at ``scan_in[i]`` comes out of
 ``scan_out[i]`` after as many edges as the chain has flops, inverted when that
 count is odd, because the kit's scan flop has only an inverted output. Shift
 runs at 100 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of
@@ -381,9 +377,9 @@ The following figures rest on estimates:
 - Power and static IR count each 256x256 SRAM at a configured 6 mW and the
   64x256 at 2 mW, not at a characterised figure.
 - Any leakage figure that includes the SRAMs is an estimate. At TT the
-  recovered database's standard cells leak 24.4 uW (102.1 uW before the
+  recovered database's standard cells leak 23.5 uW (103.5 uW before the
   recovery), and with the SRAMs' typical-view figure the block leaks about
-  540 uW (run17).
+  539 uW (run19).
 
 Checks
 ------
@@ -397,15 +393,16 @@ the arcs of every pin, and that ``check_setup`` finds no unconstrained
 endpoint. Yosys then links the netlist against the kit's Liberty at SS and
 compares its cells by threshold voltage with the database's count. On the
 recovered database every step passed, and the netlist held 2,031 LVT,
-115,199 RVT and 176 SLVT cells and four SRAMs, as the database does
-(run17). On run6's final database the same steps took about 30 s
+115,446 RVT and 138 SLVT cells and four SRAMs, as the database does
+(run19). On run6's final database the same steps took about 30 s
 (1.5 GiB, most of it Yosys).
 
 ``make handoff-check-fails`` runs the same checks on three broken copies (the
 LEF without the pin ``m_res_tvalid``, the SS model with ``s_test_tvalid``
 renamed, and the netlist with one buffer's input pin misnamed) and must see
 each fail on its fault. It did on run6's final database, on release 1.0's
-recovered database and on run17's candidate.
+recovered database, on run17's candidate and on release 1.1's views (run19,
+26 s, 1.4 GiB).
 
 Not checked here: the GDS against the LEF (sign-off's DRC and LVS judge the
 GDS), the models' arcs against flat timing of the netlist with SPEF, and the

@@ -268,6 +268,20 @@ fillers.
      - 117,615 (final)
      - 54,760
      - `run18-late-start.rst <run18-late-start.rst>`_
+   * - run19
+     - 0907dff (release 1.1), from a fresh clone beside the locked copy
+     - ``make signoff SIGNOFF_FLAGS=--record``, one uninterrupted run:
+       ``signoff/dce.toml`` SIGNOFF PASS (28 passed), ``signoff/dce_vt.toml``
+       SIGNOFF PASS (29 passed), own checks 5 of 5, recovery, views and
+       their check 3 of 3
+     - +13.5 (sign-off); +12.5 (final stage)
+     - 0 (sign-off)
+     - +21.9 / +7.3 (sign-off; TT +14.8)
+     - 0 (global route)
+     - 0 (sign-off's deck; both routes)
+     - 117,615 (final)
+     - 54,760
+     - `run19-release.rst <run19-release.rst>`_
 
 First synthesis
 ---------------
