@@ -24,8 +24,8 @@ to place the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1** is the design and flow of commit 0907dff, recorded with this
-README. Its databases were built by one uninterrupted `make signoff
+**Release 1.1** is the design and flow of commit 0907dff (tag `release-1.1`;
+release 1.0 is tag `release-1.0`), recorded with this README. Its databases were built by one uninterrupted `make signoff
 SIGNOFF_FLAGS=--record`, started at the opening of a session on a fresh
 clone of 0907dff with an empty build folder, beside the locked copy of the
 specification's limits, so that both sign-off runs compared the lock (run19,
