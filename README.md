@@ -54,7 +54,9 @@ pins, SRAM places, port budgets and every limit are those of 1.0.
 The figures below come from run19's two sign-off runs (commit 0907dff, rows
 of `runs/signoff.csv` written by `--record` and committed with this README),
 its final stage and its recovery stage. Closed: every sign-off check of both
-databases of the release. Open: the items listed below.
+databases of the release, and every release 1.1 target but one. Open:
+release 1.1's mean insertion at SS (414.6 ps against 375 ps, listed in
+`signoff/pending`) and the weaknesses under Open items and known weaknesses.
 
 | Target | Limit | Measured (run19) | Source | State |
 |---|---|---|---|---|
