@@ -267,8 +267,7 @@ always valid there are none, except in three cases:
 
 * At a frame start with a reference at ``dy = -4`` or at a leading offset that
   has to drop lines first, the first moment pair needs a reference line beyond
-  the room of the period before. This costs one to five waiting periods (128
-  to 320 cycles in the ``offsets`` run).
+  the room of the period before. This costs up to five waiting periods.
 * After a frame whose reference lagged by four or three lines, the ingest must
   first write that frame's last lines, which sit at the next frame's first
   coordinates, and only the last period of the frame has room for the last of
@@ -276,7 +275,8 @@ always valid there are none, except in three cases:
   period, -4 followed by 0 two, and -3 followed by 0 one. At 3 lanes, -4
   followed by -3 to 0 costs one each.
 * At ``LANES = 4``, a frame that follows one with a reference at ``dy = +4``
-  waits one period before its moment line 26 (`Store room`_).
+  waits one period before its moment line 26, unless the frame has 32 lines
+  and that reference is at ``dy = +4`` again (`Store room`_).
 
 A reference ingest takes 33 cycles for a line of 32 beats.
 
@@ -333,7 +333,9 @@ dropped lines of a leading reference at a frame start. At the bottom of a frame
 with ``dy = +4`` the room stays at ``hi + 31`` for the last three output lines
 and then opens by three lines. Lines 27 and 28 of the next frame must then both
 be written in one period, which takes 66 cycles of a 64-cycle period at
-``LANES = 4`` and costs one waiting period. At 3 lanes (88 cycles) it fits.
+``LANES = 4`` and costs one waiting period, unless the frame has 32 lines and
+that reference is at ``dy = +4`` again: the frame then holds that reference's
+lines only up to 27. At 3 lanes (88 cycles) it fits.
 The same held room bounds the first lines of a frame that starts late, which
 is why such a start can move (`Periods and word periods`_). Because at most 31 lines lie between the oldest line kept
 and the newest line written, and ``H >= 32``, at most two frames are in flight,

@@ -417,10 +417,11 @@ lock and passed it. Later commits change documents, run records,
 - The sign-off DRC deck runs on a sample of windows, as the command chooses
   them.
 - With every input valid, waiting periods come only from the configuration, as
-  the specification allows: one to five at a frame start with a reference at
+  the specification allows: up to five at a frame start with a reference at
   `dy = -4` or a leading offset that must drop lines first, one or two after a
   frame whose reference lagged by four or three lines, and one at `LANES = 4`
-  after a frame with a reference at `dy = +4`.
+  after a frame with a reference at `dy = +4`, unless the frame has 32 lines
+  and that reference is at `dy = +4` again.
 - The four-state run holds `rst_n` low for four edges, the interface's
   shortest reset. `scan_out` is not checked there, as it carries datapath flops
   in functional mode.
