@@ -332,10 +332,10 @@ so a reference ingest normally runs up to two lines ahead, which covers the
 dropped lines of a leading reference at a frame start. At the bottom of a frame
 with ``dy = +4`` the room stays at ``hi + 31`` for the last three output lines
 and then opens by three lines. Lines 27 and 28 of the next frame must then both
-be written in one period, which takes 66 cycles of a 64-cycle period at
-``LANES = 4`` and costs one waiting period, unless the frame has 32 lines and
-that reference is at ``dy = +4`` again: the frame then holds that reference's
-lines only up to 27. At 3 lanes (88 cycles) it fits.
+be written in one period, unless the frame has 32 lines and that reference is
+at ``dy = +4`` again, because such a frame holds that reference's lines only up
+to 27. Two lines take 66 cycles of a 64-cycle period at ``LANES = 4`` and cost
+one waiting period. At 3 lanes (88 cycles) they fit.
 The same held room bounds the first lines of a frame that starts late, which
 is why such a start can move (`Periods and word periods`_). Because at most 31 lines lie between the oldest line kept
 and the newest line written, and ``H >= 32``, at most two frames are in flight,
