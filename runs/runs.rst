@@ -282,6 +282,20 @@ fillers.
      - 117,615 (final)
      - 54,760
      - `run19-release.rst <run19-release.rst>`_
+   * - run20
+     - 858c8a9 (release 1.1 RTL and bench), a scratch copy with a print of
+       each result line's start cycle
+     - simulation only: two-frame cases at every reference A offset pair,
+       read for waiting periods (the specification's corrections a238f87,
+       0d3cbee)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `run20-waiting-periods.rst <run20-waiting-periods.rst>`_
 
 First synthesis
 ---------------

@@ -49,7 +49,9 @@ specification's limits, so that both sign-off runs compared the lock (run19,
 Release 1.1 replaces 1.0's builder-made clock tree with a designed one (see
 the specification's section on scan, clock tree and supply feed), and mends
 a hang at a late frame start (commit 6d6745b; design review, DF1). Outline,
-pins, SRAM places, port budgets and every limit are those of 1.0.
+pins, SRAM places, port budgets and every limit are those of 1.0. Commits
+after 0907dff change documents and run records only (the latest, run20,
+read waiting periods in simulation to correct the specification's text).
 
 The figures below come from run19's two sign-off runs (commit 0907dff, rows
 of `runs/signoff.csv` written by `--record` and committed with this README),
