@@ -14,10 +14,11 @@ VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wn
 .PHONY: help sim sim-lanes3 model model-test vectors-check ci signoff signoff-early lock
 
 help:
-	@echo "make ci           what CI runs: sign-off lock, design and bench, the model's tests, the flow"
-	@echo "                  through global placement, the early sign-off and the floorplan check"
+	@echo "make ci           what CI runs: sign-off lock, design and bench, the bench at LANES = 3, the"
+	@echo "                  model's tests, the flow through global placement, the early sign-off and"
+	@echo "                  the floorplan check"
 	@echo "make sim          the testbench's runs in Verilator (LANES = 4)"
-	@echo "make sim-lanes3   the same runs at LANES = 3, outside sign-off"
+	@echo "make sim-lanes3   the same runs at LANES = 3, outside sign-off (CI runs it)"
 	@echo "make model-test   the reference model's own tests"
 	@echo "make flow-final   the flow to the final database and GDS"
 	@echo "make signoff      the flow to GDS, both sign-off runs (closed and recovered), the own checks and the hand-off views"
@@ -127,8 +128,10 @@ own-checks:
 flow-check-final: $(BUILD)/flow/final/dce.gds
 	$(MAKE) --no-print-directory flow-check-floorplan FLOW_PLACED=$(BUILD)/flow/final/dce.odb
 
-# What CI runs on every landing
-CI_STEPS := signoff-function model-test vectors-check flow-ci signoff-early
+# What CI runs on every landing. The sign-off command builds and mutates the
+# design at its default of four lanes only, so CI also runs the bench at
+# three, where the moment units split a group between two patches.
+CI_STEPS := signoff-function sim-lanes3 model-test vectors-check flow-ci signoff-early
 
 .PHONY: signoff-function $(CI_STEPS)
 signoff-function:
