@@ -296,6 +296,20 @@ fillers.
      - not run
      - not run
      - `run20-waiting-periods.rst <run20-waiting-periods.rst>`_
+   * - run21
+     - 5d6e2ff (release 1.1 RTL and bench), a scratch copy with one change in
+       the moment units' patch membership; 9846d63 for CI
+     - simulation only: the bench at three lanes on the changed and the
+       unchanged RTL, at five and six lanes on the unchanged one, and CI
+       (the three-lane bench added to CI, 9846d63)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `run21-lanes3-ci.rst <run21-lanes3-ci.rst>`_
 
 First synthesis
 ---------------

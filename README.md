@@ -50,8 +50,10 @@ Release 1.1 replaces 1.0's builder-made clock tree with a designed one (see
 the specification's section on scan, clock tree and supply feed), and mends
 a hang at a late frame start (commit 6d6745b; design review, DF1). Outline,
 pins, SRAM places, port budgets and every limit are those of 1.0. Commits
-after 0907dff change documents and run records only (the latest, run20,
-read waiting periods in simulation to correct the specification's text).
+after 0907dff change documents, run records and CI's list of steps only:
+run20 read waiting periods in simulation to correct the specification's
+text, and since 9846d63 CI also runs the testbench at three lanes (run21).
+The design, bench, vectors, flow and sign-off inputs are release 1.1's.
 
 The figures below come from run19's two sign-off runs (commit 0907dff, rows
 of `runs/signoff.csv` written by `--record` and committed with this README),
@@ -260,7 +262,8 @@ their cells in the GDS are empty and only their LEF abstracts stand for them.
     make ci
 
 runs what CI runs: the sign-off command's lock, design, bench, coverage and
-mutant checks, the reference model's own tests, the flow through global
+mutant checks, the testbench's twelve runs at three lanes (`make
+sim-lanes3`), the reference model's own tests, the flow through global
 placement, the early sign-off of the placed database and the floorplan check.
 It ends with a line `N passed, N failed`.
 
@@ -295,7 +298,7 @@ routing: on run17's, detailed route took 38 to 40 minutes and the ECO's
 route 42 to 46 ([runs/run17-first-pass.rst](runs/run17-first-pass.rst)).
 
 Other targets: `make sim` (the twelve testbench runs at four lanes),
-`make sim-lanes3` (the same at three lanes, outside sign-off; 2.91 pixels a
+`make sim-lanes3` (the same at three lanes, outside sign-off and run by CI; 2.91 pixels a
 cycle, 32/33 of a pixel per lane per cycle by design), `make model-test`,
 `make proofs` (five proofs, about 20 minutes), `make clock-levels CLOCK_DB=... [CLOCK_LATE=clock_late_*]` (register clock arrivals, skew and insertion by level at SS, TT and FF), `make flow-STAGE` for each stage (`synth`,
 `floorplan`, `pdn`, `global-place`, `detail-place`, `scan`, `cts`,
@@ -315,10 +318,13 @@ handoff-check` reads each of them as the chip will
 CI runs `bash .ci/run`, which installs pytest, checks that the tools are
 present and runs `make ci`. It passed (5 of 5 steps) on the release commit
 0907dff in a fresh clone with an empty HOME, in 19 minutes, beside run19's
-sign-off of the recovered database. The clone had no locked copy beside it,
-so its `lock` item read not applicable there; the release run compared the
-lock and passed it. Later commits change documents, run records,
-`runs/signoff.csv` and the reason text of the pending row only.
+sign-off of the recovered database. Since 9846d63 it has six steps, the
+testbench at three lanes added, and it passed 6 of 6 on that commit in a
+fresh clone with an empty HOME, in 14 minutes (run21). Neither clone had a
+locked copy beside it, so the `lock` item read not applicable there; the
+release run compared the lock and passed it. Other commits after 0907dff
+change documents, run records, `runs/signoff.csv` and the reason text of the
+pending row only.
 
 ## Open items and known weaknesses
 
@@ -428,6 +434,14 @@ lock and passed it. Later commits change documents, run records,
   shortest reset. `scan_out` is not checked there, as it carries datapath flops
   in functional mode.
 - At three lanes the rate is 32/33 of a pixel per lane per cycle by design.
+- The sign-off command's bench, coverage and mutant checks build the design
+  at its default of four lanes only. The code that only other lane counts
+  switch on (among it the moment units' two sets of pair-sum trees where `LANES`
+  does not divide 16, the arbitration's path for `LANES` other than 4) is
+  run by the testbench at three lanes in CI, with no mutant draw and no
+  coverage count of its own. The RTL also accepts five and six lanes for
+  simulation, which CI does not run; all twelve bench runs passed at both
+  on release 1.1's RTL in run21.
 - The late frame start sweep (16,200 runs over every offset pair, start
   point and `LANES` 3 to 6, run18) ran with a bench mode that the tree no
   longer has and with scripts that were not committed; the bench keeps its
