@@ -1,9 +1,10 @@
 Run21: the moment units' patch membership at three lanes
 =========================================================
 
-A one-bit change in the moment units passed every CI step on commit
-5d6e2ff. In ``rtl/dce_moments.sv`` each lane of a group is given to the
-even or the odd patch of its word by its column:
+Run21 played the testbench at three lanes on a one-bit change in the
+moment units, to find which test shows it. In ``rtl/dce_moments.sv`` each
+lane of a group is given to the even or the odd patch of its word by its
+column:
 
 .. code-block:: systemverilog
 
@@ -14,8 +15,9 @@ sums and column 16 the odd patch's. At four lanes, the setting that the
 sign-off command builds, its bench runs and its mutants draw from, ``16 %
 LANES`` is 0, ``ALIGNED`` is set and the membership test is constant, so
 no run there can show the change. At three lanes a group straddles the
-patch boundary (group 5 holds columns 15, 16 and 17) and the change moves
-the shift estimate of every patch.
+patch boundary (group 5 holds columns 15, 16 and 17), the test is not
+constant, and the change leaves one column out of the moment sums of every
+patch.
 
 What was run
 ------------
@@ -41,10 +43,9 @@ of 5d6e2ff are release 1.1's.
      - 10 of 12 (all but ``spread`` and ``brightness``)
      - not read
 
-So the bench already held the test that the change needs, at three lanes,
-and CI did not run it. Commit 9846d63 adds ``sim-lanes3`` to CI's steps,
-after the sign-off command's function checks. No RTL, bench or vector
-changed.
+The bench's runs at three lanes show the change, and CI runs them as its
+step ``sim-lanes3``, after the sign-off command's function checks (commit
+9846d63). No RTL, bench or vector changed.
 
 Five and six lanes
 ------------------
